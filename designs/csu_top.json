@@ -26,6 +26,7 @@
     "rtl/csu_ring_node.sv",
     "rtl/csu_rx_credit.sv",
     "rtl/csu_rx_port.sv",
+    "rtl/csu_spawn_stage.sv",
     "rtl/csu_sram_frame.sv",
     "rtl/csu_sram_rf128.sv",
     "rtl/csu_sram_rf64.sv",

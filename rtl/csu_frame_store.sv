@@ -24,7 +24,7 @@ module csu_frame_store
 
   output logic [1:0][3:0]      frd_valid,
   output logic [1:0]           frd_entry,
-  output logic [1:0][255:0]    frd_data
+  output logic [1:0][127:0]    frd_data
 );
 
   logic [8:0]           write_frame;
@@ -37,13 +37,17 @@ module csu_frame_store
   logic                 toggle;
 
   logic [1:0]           tag_valid;
+  logic [1:0]           tag_upper;
   logic [1:0]           tag_bank;
   logic [1:0][7:0]      tag_choice;
   logic [1:0]           data_clk;
+  logic [1:0]           upper_clk;
 
   logic [1:0][7:0]      request;
   logic [1:0][7:0][8:0] request_frame;
   logic [1:0]           bank_free;
+  logic [1:0]           arm_paused;
+  logic [1:0][1:0]      arm_pending;
   logic [1:0][1:0][7:0] bank_request;
   logic [1:0][1:0]      bank_any;
   logic [1:0][7:0]      after_last;
@@ -85,6 +89,7 @@ module csu_frame_store
   assign bank_wdata = write_flit;
 
   // read requests by arm
+  // an arm that was granted a read in the last cycle sits out this one, because its frame bus is busy with the upper half
   // candidate 2n + e is entry e of the arm's lane n
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -102,7 +107,7 @@ module csu_frame_store
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 2; b++) begin
         for (int c = 0; c < 8; c++) begin
-          bank_request[a][b][c] = request[a][c] & (request_frame[a][c][0] == b[0]) & bank_free[b];
+          bank_request[a][b][c] = request[a][c] & (request_frame[a][c][0] == b[0]) & bank_free[b] & ~arm_paused[a];
         end
         bank_any[a][b] = |bank_request[a][b];
       end
@@ -216,6 +221,7 @@ module csu_frame_store
       slot_valid <= '0;
       last <= {2{8'h80}};
       toggle <= 1'b0;
+      arm_paused <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         for (int e = 0; e < 2; e++) begin
@@ -228,6 +234,7 @@ module csu_frame_store
         end
       end
       toggle <= ~toggle;
+      arm_paused <= arm_grant;
     end
   end
 
@@ -240,25 +247,36 @@ module csu_frame_store
   end
 
   // hint for write steering
+  // the arm that sits out this cycle is the one that can read in the next, when the write takes its bank
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      read_pending[b] = 1'b0;
-      for (int k = 0; k < LANES; k++) begin
-        for (int e = 0; e < 2; e++) begin
-          read_pending[b] = read_pending[b] | (slot_valid[k][e] & (slot_frame[k][e][0] == b[0]));
+    for (int a = 0; a < 2; a++) begin
+      for (int b = 0; b < 2; b++) begin
+        arm_pending[a][b] = 1'b0;
+        for (int k = 4 * a; k < 4 * a + 4; k++) begin
+          for (int e = 0; e < 2; e++) begin
+            arm_pending[a][b] = arm_pending[a][b] | (slot_valid[k][e] & (slot_frame[k][e][0] == b[0]));
+          end
+          arm_pending[a][b] = arm_pending[a][b] | (frq_valid[k] & (frq_frame[k][0] == b[0]));
         end
-        read_pending[b] = read_pending[b] | (frq_valid[k] & (frq_frame[k][0] == b[0]));
       end
     end
+
+    case (arm_paused)
+      2'b01: read_pending = arm_pending[0];
+      2'b10: read_pending = arm_pending[1];
+      default: read_pending = arm_pending[0] | arm_pending[1];
+    endcase
   end
 
   // read tags at the macro edge, read data registered beside the store
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tag_valid <= '0;
+      tag_upper <= '0;
       frd_valid <= '0;
     end else begin
       tag_valid <= arm_grant;
+      tag_upper <= tag_valid;
       for (int a = 0; a < 2; a++) begin
         for (int n = 0; n < 4; n++) begin
           frd_valid[a][n] <= tag_valid[a] & (tag_choice[a][2 * n] | tag_choice[a][2 * n + 1]);
@@ -275,21 +293,37 @@ module csu_frame_store
     end
   end
 
+  // the whole frame is read at once and its upper half is held for the second beat
   for (genvar a = 0; a < 2; a++) begin : g_read
     logic [255:0] read_word;
+    logic [127:0] upper_half;
+    logic [127:0] beat;
+
+    assign read_word = tag_bank[a] ? bank_rdata[1] : bank_rdata[0];
 
     csu_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (tag_valid[a]),
+      .enable      (tag_valid[a] | tag_upper[a]),
       .test_enable (scan_en),
       .gated_clk   (data_clk[a])
     );
 
+    csu_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (tag_valid[a]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk[a])
+    );
+
     always_ff @(posedge data_clk[a]) begin
-      read_word <= tag_bank[a] ? bank_rdata[1] : bank_rdata[0];
+      beat <= tag_upper[a] ? upper_half : read_word[127:0];
     end
 
-    assign frd_data[a] = read_word;
+    always_ff @(posedge upper_clk[a]) begin
+      upper_half <= read_word[255:128];
+    end
+
+    assign frd_data[a] = beat;
   end
 
 endmodule

@@ -12,10 +12,7 @@ module csu_lane (
   input  logic [255:0] core_end_flit,
 
   input  logic         desc_valid,
-  // bits 63:60 of a descriptor are zero
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0]  desc_data,
-  // verilator lint_on UNUSEDSIGNAL
   output logic         desc_credit,
 
   output logic         frq_valid,
@@ -23,7 +20,7 @@ module csu_lane (
   output logic         frq_entry,
   input  logic         frd_valid,
   input  logic         frd_entry,
-  input  logic [255:0] frd_data,
+  input  logic [127:0] frd_data,
 
   output logic         rel_valid,
   output logic [8:0]   rel_frame,
@@ -33,7 +30,7 @@ module csu_lane (
 
   output logic         spn_req,
   input  logic         spn_grant,
-  output logic [255:0] spn_flit,
+  output logic [127:0] spn_flit,
 
   input  logic         cfg_valid,
   input  logic [7:0]   cfg_data,
@@ -51,7 +48,7 @@ module csu_lane (
 
   logic        pick_enable;
   logic        pick_valid;
-  logic [59:0] pick_desc;
+  logic [63:0] pick_desc;
   logic        queue_busy;
   logic        stage_busy;
   logic        can_take;
@@ -76,7 +73,7 @@ module csu_lane (
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .desc_valid  (desc_valid),
-    .desc_data   (desc_data[59:0]),
+    .desc_data   (desc_data),
     .desc_credit (desc_credit),
     .pick_enable (pick_enable),
     .pick_valid  (pick_valid),

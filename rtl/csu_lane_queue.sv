@@ -6,12 +6,12 @@ module csu_lane_queue
   input  logic        scan_en,
 
   input  logic        desc_valid,
-  input  logic [59:0] desc_data,
+  input  logic [63:0] desc_data,
   output logic        desc_credit,
 
   input  logic        pick_enable,
   output logic        pick_valid,
-  output logic [59:0] pick_desc,
+  output logic [63:0] pick_desc,
   output logic        busy
 );
 
@@ -23,11 +23,11 @@ module csu_lane_queue
   endfunction
 
   logic             arrival_valid;
-  logic [59:0]      arrival_desc;
+  logic [63:0]      arrival_desc;
   logic             arrival_clk;
 
   logic [DEPTH-1:0] entry_valid;
-  logic [59:0]      entry_desc [DEPTH];
+  logic [63:0]      entry_desc [DEPTH];
 
   // order[pair_index(i, j)] is set when entry i goes before entry j (i < j)
   logic [PAIRS-1:0] order;
@@ -42,7 +42,7 @@ module csu_lane_queue
   logic [DEPTH-1:0] outranks;
   logic [DEPTH-1:0] beats [DEPTH];
   logic [DEPTH-1:0] winner;
-  logic [59:0]      winner_desc;
+  logic [63:0]      winner_desc;
 
   // descriptor input register
   csu_clock_gate u_arrival_gate (
@@ -83,7 +83,7 @@ module csu_lane_queue
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        gated_clk;
-    logic [59:0] stored_desc;
+    logic [63:0] stored_desc;
 
     csu_clock_gate u_entry_gate (
       .clk         (clk),
@@ -143,7 +143,7 @@ module csu_lane_queue
   always_comb begin
     winner_desc = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      winner_desc = winner_desc | (entry_desc[i] & {60{winner[i]}});
+      winner_desc = winner_desc | (entry_desc[i] & {64{winner[i]}});
     end
   end
 

@@ -25,7 +25,7 @@ module csu_lane_spawn (
 
   output logic         spn_req,
   input  logic         spn_grant,
-  output logic [255:0] spn_flit
+  output logic [127:0] spn_flit
 );
 
   localparam int SPAWN_DEPTH = 4;
@@ -48,6 +48,7 @@ module csu_lane_spawn (
   logic [2:0]   count_next;
   logic         push;
   logic         grant;
+  logic         grant_upper;
   logic         flit_clk;
 
   // end input register
@@ -133,24 +134,27 @@ module csu_lane_spawn (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       grant <= 1'b0;
+      grant_upper <= 1'b0;
       spn_req <= 1'b0;
       tail <= 2'd0;
       head <= 2'd0;
       count <= 3'd0;
     end else begin
       grant <= spn_grant;
+      grant_upper <= grant;
       spn_req <= push;
       count <= count_next;
       if (push) begin
         tail <= tail + 2'd1;
       end
-      if (grant) begin
+      if (grant_upper) begin
         head <= head + 2'd1;
       end
     end
   end
 
-  assign count_next = count + {2'b00, push} - {2'b00, grant};
+  // the head entry is freed only after its upper half is sent
+  assign count_next = count + {2'b00, push} - {2'b00, grant_upper};
 
   // one end may already be on its way when this register is set, so room for two is needed
   always_ff @(posedge clk) begin
@@ -163,16 +167,23 @@ module csu_lane_spawn (
     end
   end
 
-  // spawn output register, loaded in the cycle after the grant is registered
+  // spawn output register, lower half loaded in the cycle after the grant is registered and upper half next
   csu_clock_gate u_flit_gate (
     .clk         (clk),
-    .enable      (grant),
+    .enable      (grant | grant_upper),
     .test_enable (scan_en),
     .gated_clk   (flit_clk)
   );
 
   always_ff @(posedge flit_clk) begin
-    spn_flit <= spawn_flit[head];
+    spn_flit <= grant_upper ? spawn_flit[head][255:128] : spawn_flit[head][127:0];
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(grant & grant_upper));
+    end
   end
 
 endmodule

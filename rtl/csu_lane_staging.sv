@@ -4,7 +4,7 @@ module csu_lane_staging (
   input  logic         scan_en,
 
   input  logic         pick_valid,
-  input  logic [59:0]  pick_desc,
+  input  logic [63:0]  pick_desc,
   output logic         pick_enable,
   output logic         busy,
 
@@ -14,7 +14,7 @@ module csu_lane_staging (
 
   input  logic         frd_valid,
   input  logic         frd_entry,
-  input  logic [255:0] frd_data,
+  input  logic [127:0] frd_data,
 
   input  logic         can_take,
   output logic         take,
@@ -25,14 +25,16 @@ module csu_lane_staging (
 );
 
   logic           frame_in_valid;
+  logic           frame_in_upper;
   logic           frame_in_entry;
-  logic [255:0]   frame_in_data;
+  logic [127:0]   frame_in_data;
   logic           frame_in_clk;
 
   logic [1:0]     stage_valid;
   logic [1:0]     stage_complete;
-  logic [59:0]    stage_desc [2];
-  logic [255:0]   stage_frame [2];
+  logic [63:0]    stage_desc [2];
+  logic [127:0]   stage_lower [2];
+  logic [127:0]   stage_upper [2];
   logic           write_pointer;
   logic           read_pointer;
   logic           read_select;
@@ -40,40 +42,48 @@ module csu_lane_staging (
   logic [1:0]     complete_next;
 
   logic [1:0]     stage_load;
-  logic [1:0]     frame_hit;
+  logic [1:0]     lower_hit;
+  logic [1:0]     upper_hit;
   logic           frame_ready;
-  logic [59:0]    next_desc;
+  logic [63:0]    next_desc;
   logic [255:0]   next_frame;
 
-  logic [59:0]    out_desc;
+  logic [63:0]    out_desc;
   logic [255:0]   out_frame;
   logic           out_load;
   logic           out_clk;
   logic           skid_valid;
   logic           skid_select;
-  logic [59:0]    skid_desc;
+  logic [63:0]    skid_desc;
   logic [255:0]   skid_frame;
   logic           skid_load;
   logic           skid_clk;
 
-  // frame input register
+  // frame input register, lower half in the cycle of frd_valid and upper half in the next
   csu_clock_gate u_frame_in_gate (
     .clk         (clk),
-    .enable      (frd_valid),
+    .enable      (frd_valid | frame_in_valid),
     .test_enable (scan_en),
     .gated_clk   (frame_in_clk)
   );
 
   always_ff @(posedge frame_in_clk) begin
-    frame_in_entry <= frd_entry;
     frame_in_data <= frd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (frd_valid) begin
+      frame_in_entry <= frd_entry;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       frame_in_valid <= 1'b0;
+      frame_in_upper <= 1'b0;
     end else begin
       frame_in_valid <= frd_valid;
+      frame_in_upper <= frame_in_valid;
     end
   end
 
@@ -83,13 +93,16 @@ module csu_lane_staging (
 
   for (genvar e = 0; e < 2; e++) begin : g_stage
     logic         desc_clk;
-    logic         frame_clk;
-    logic [59:0]  stored_desc;
-    logic [255:0] stored_frame;
+    logic         lower_clk;
+    logic         upper_clk;
+    logic [63:0]  stored_desc;
+    logic [127:0] stored_lower;
+    logic [127:0] stored_upper;
 
     assign stage_load[e] = pick_valid & (write_pointer == 1'(e));
-    assign frame_hit[e] = frame_in_valid & (frame_in_entry == 1'(e));
-    assign complete_next[e] = ~stage_load[e] & (stage_complete[e] | frame_hit[e]);
+    assign lower_hit[e] = frame_in_valid & (frame_in_entry == 1'(e));
+    assign upper_hit[e] = frame_in_upper & (frame_in_entry == 1'(e));
+    assign complete_next[e] = ~stage_load[e] & (stage_complete[e] | upper_hit[e]);
 
     csu_clock_gate u_desc_gate (
       .clk         (clk),
@@ -98,23 +111,35 @@ module csu_lane_staging (
       .gated_clk   (desc_clk)
     );
 
-    csu_clock_gate u_frame_gate (
+    csu_clock_gate u_lower_gate (
       .clk         (clk),
-      .enable      (frame_hit[e]),
+      .enable      (lower_hit[e]),
       .test_enable (scan_en),
-      .gated_clk   (frame_clk)
+      .gated_clk   (lower_clk)
+    );
+
+    csu_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (upper_hit[e]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk)
     );
 
     always_ff @(posedge desc_clk) begin
       stored_desc <= pick_desc;
     end
 
-    always_ff @(posedge frame_clk) begin
-      stored_frame <= frame_in_data;
+    always_ff @(posedge lower_clk) begin
+      stored_lower <= frame_in_data;
+    end
+
+    always_ff @(posedge upper_clk) begin
+      stored_upper <= frame_in_data;
     end
 
     assign stage_desc[e] = stored_desc;
-    assign stage_frame[e] = stored_frame;
+    assign stage_lower[e] = stored_lower;
+    assign stage_upper[e] = stored_upper;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -169,10 +194,12 @@ module csu_lane_staging (
   end
 
   // move to the dispatch stage
-  assign frame_ready = stage_complete[read_pointer] | frame_hit[read_pointer];
+  // a frame completes with its upper half, which comes from the input register while the lower half is already staged
+  assign frame_ready = stage_complete[read_pointer] | upper_hit[read_pointer];
   assign take = stage_valid[read_pointer] & frame_ready & can_take & ~skid_valid;
   assign next_desc = stage_desc[read_select];
-  assign next_frame = head_complete ? stage_frame[read_select] : frame_in_data;
+  assign next_frame[127:0] = stage_lower[read_select];
+  assign next_frame[255:128] = head_complete ? stage_upper[read_select] : frame_in_data;
 
   // dispatch register and skid buffer
   // core_dsp_ready reaches only these enables, because the register must change on the edge of the transfer
@@ -219,6 +246,13 @@ module csu_lane_staging (
     end
   end
 
-  assign core_dsp_data = {4'b0000, out_desc, out_frame};
+  assign core_dsp_data = {out_desc, out_frame};
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(frd_valid & frame_in_valid));
+    end
+  end
 
 endmodule

@@ -187,7 +187,7 @@ module csu_top (
   logic [7:0]           spn_grant;
   logic [1:0][3:0]      frd_valid;
   logic [1:0]           frd_entry;
-  logic [1:0][255:0]    frd_data;
+  logic [1:0][127:0]    frd_data;
   logic [7:0]           desc_credit;
   logic [7:0]           frq_valid;
   logic [7:0][8:0]      frq_frame;
@@ -208,7 +208,7 @@ module csu_top (
   logic [7:0]           lane_spn_grant;
   logic [7:0]           lane_frd_valid;
   logic [1:0]           lane_frd_entry;
-  logic [1:0][255:0]    lane_frd_data;
+  logic [1:0][127:0]    lane_frd_data;
   logic [7:0]           lane_cfg_valid;
   logic [7:0][7:0]      lane_cfg_data;
   logic [7:0]           lane_desc_credit;
@@ -219,7 +219,7 @@ module csu_top (
   logic [7:0][8:0]      lane_rel_frame;
   logic [7:0]           lane_rsv_return;
   logic [7:0]           lane_spn_req;
-  logic [7:0][255:0]    lane_spn_flit;
+  logic [7:0][127:0]    lane_spn_flit;
 
   // the top's own chains are stitched by the flow
   logic                 unused_scan;

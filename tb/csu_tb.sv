@@ -553,6 +553,35 @@ module csu_tb;
       fail($sformatf("%s: OCCUPANCY gives %0d reservations in an empty block, at most %0d allowed", where, value[22:16], limit));
   endtask
 
+  // in an empty block each bank hands out its lowest free frames, apart from the two it already holds in registers
+  task automatic check_lowest_frames(string where, int total);
+    int taken [2];
+    int rank_limit;
+    longint start;
+    for (int k = 0; k < 8; k++) begin
+      u_cores.hold[k] = 1'b1;
+      u_cores.ready_mode[k] = 1;
+    end
+    u_router.rx_budget = total;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.running_total() < total && u_scoreboard.cycle < start + 3000) @(negedge core_clk);
+    u_router.rx_rate = 0;
+    if (u_scoreboard.running_total() != total) begin
+      fail($sformatf("%s: %0d of %0d tasks reached the cores", where, u_scoreboard.running_total(), total));
+    end else begin
+      for (int b = 0; b < 2; b++) taken[b] = 0;
+      for (int f = 0; f < 512; f++) taken[f % 2] += u_scoreboard.frame_busy[f];
+      for (int f = 0; f < 512; f++) begin
+        rank_limit = taken[f % 2] - 2;
+        if (f / 2 < rank_limit && !u_scoreboard.frame_busy[f])
+          fail($sformatf("%s: frame %0d was passed over while bank %0d handed out %0d frames", where, f, f % 2, taken[f % 2]));
+      end
+    end
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
+    drain(where);
+  endtask
+
   // tests
   task automatic test_workload();
     longint accepted_start;
@@ -581,6 +610,7 @@ module csu_tb;
     if (accept_permille < 900) fail($sformatf("%0d flits accepted per 1000 cycles, below 900", accept_permille));
     if (dispatch_permille < 900) fail($sformatf("%0d tasks dispatched per 1000 cycles, below 900", dispatch_permille));
     quiet_check("workload");
+    check_lowest_frames("workload", 48);
   endtask
 
   task automatic test_idle_latency();
@@ -1390,6 +1420,7 @@ module csu_tb;
     reg_write(RESERVE_SIZE, 32'd64);
     check_registers(1'b1);
     quiet_check("random");
+    check_lowest_frames("random", 48);
   endtask
 
   // test selection

@@ -159,6 +159,13 @@ module csu_tb_scoreboard #(
     return n;
   endfunction
 
+  // check bits, even parity of four 15-bit groups
+  function automatic bit [3:0] check_bits(bit [59:0] descriptor);
+    bit [3:0] bits;
+    for (int i = 0; i < 4; i++) bits[i] = ^descriptor[15 * i +: 15];
+    return bits;
+  endfunction
+
   function automatic int admission_limit();
     return 128 + QUEUE_DEPTH * lane_count(lanes_union);
   endfunction
@@ -175,7 +182,7 @@ module csu_tb_scoreboard #(
   function automatic void lanes_begin(bit [7:0] value);
     lanes_pending = 1'b1;
     lanes_union |= value;
-    lanes_disabled_counting &= value;
+    lanes_disabled_counting &= ~value;
   endfunction
 
   function automatic void lanes_end(bit [7:0] value);
@@ -452,7 +459,8 @@ module csu_tb_scoreboard #(
     if (pending_flit[serial] != flit) fail($sformatf("core%0d frame of task %08x differs from the received flit", k, serial));
     if (descriptor[47:0] != flit[47:0]) fail($sformatf("core%0d descriptor PC of task %08x differs from the flit", k, serial));
     if (descriptor[50:48] != flit[56:54]) fail($sformatf("core%0d descriptor priority of task %08x differs from the flit", k, serial));
-    if (descriptor[63:60] != 4'd0) fail($sformatf("core%0d descriptor bits 63:60 of task %08x are not zero", k, serial));
+    if (descriptor[63:60] != check_bits(descriptor[59:0]))
+      fail($sformatf("core%0d descriptor check bits of task %08x are %h, expected %h", k, serial, descriptor[63:60], check_bits(descriptor[59:0])));
     if (frame_busy[frame]) fail($sformatf("core%0d took task %08x with frame %0d, which task %08x still holds", k, serial, frame, frame_serial[frame]));
     frame_busy[frame] = 1'b1;
     frame_core[frame] = k;
