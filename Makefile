@@ -24,6 +24,7 @@ ci:
 include flow/lane/lane.mk
 include flow/top/top.mk
 include scripts/checks_function.mk
+include scripts/checks_layout.mk
 
 TOP_RTL ?= $(RTL_DIR)/csu_pkg.sv $(RTL_DIR)/csu_top.sv
 TOP_SLANG_ARGS ?= -y $(RTL_DIR) --libext .sv

@@ -70,6 +70,42 @@ proc routing_limit {files} {
   return $highest
 }
 
+# fill and decap cells count in no figure
+proc filler {name} {
+  return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
+}
+
+proc slvt_share {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [filler [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+}
+
+proc placed_area {block blocks} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {([$master isBlock] && !$blocks) || [filler [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+set slvt [slvt_share $block]
+judge {$slvt <= 28.0} "SLVT share [format %.1f $slvt]% of standard cells, at most 28%"
+
 set unplaced 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -111,7 +147,7 @@ if {$level eq "lane"} {
   set taps 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [filler [$master getName]]} {
       continue
     }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -121,7 +157,7 @@ if {$level eq "lane"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  judge {$utilization <= 58.0} "placed utilization [format %.1f $utilization]% is at most the final 58%"
+  judge {$utilization <= 58.0} "utilization [format %.1f $utilization]% of the core, at most 58%"
   judge {$taps > 0} "tap cells placed ($taps)"
   judge {[$die dx] > 0 && abs($die_width - $die_height) / $die_width < 0.1} "outline is a near-square rectangle"
 
@@ -204,17 +240,21 @@ if {$level eq "lane"} {
       set east_edge [expr {min($east_edge, [um [$box xMin]])}]
     }
   }
+  # lanes of an arm stand in one column, 10 um apart
   foreach arm {{0 1 2 3} {4 5 6 7}} {
     foreach upper [lrange $arm 0 end-1] lower [lrange $arm 1 end] {
       if {[info exists lane_y($upper)] && [info exists lane_y($lower)]} {
         set gap [expr {$lane_y($upper) - [lindex $lane_box($lower) 3]}]
-        if {$gap <= 0 || $gap > 12.0} {
-          lappend bad_lanes "gap u_lane$upper-u_lane$lower [format %.2f $gap] um"
+        if {abs($gap - 10.0) > 0.05} {
+          lappend bad_lanes "gap u_lane$upper-u_lane$lower [format %.3f $gap] um"
+        }
+        if {abs([lindex $lane_box($upper) 0] - [lindex $lane_box($lower) 0]) > 0.001} {
+          lappend bad_lanes "u_lane$lower not under u_lane$upper"
         }
       }
     }
   }
-  judge {[llength $bad_lanes] == 0} "lane order, orientation, fixed status and gaps ($bad_lanes)"
+  judge {[llength $bad_lanes] == 0} "lane order, orientation, fixed status, column and 10 um gaps ($bad_lanes)"
 
   # channels: the middle column starts at most 12 um from each arm
   set middle_x0 1e9
@@ -228,19 +268,43 @@ if {$level eq "lane"} {
     set middle_x0 [expr {min($middle_x0, $notch_x0)}]
     set middle_x1 [expr {max($middle_x1, $notch_x1)}]
   }
-  set west_channel [expr {$middle_x0 - $west_edge}]
-  set east_channel [expr {$east_edge - $middle_x1}]
-  judge {$west_channel > 0 && $west_channel <= 12.0 && $east_channel > 0 && $east_channel <= 12.0} \
-    "channels [format %.2f $west_channel] and [format %.2f $east_channel] um, at most 12"
+  set channels {}
+  for {set index 0} {$index < 8} {incr index} {
+    if {[info exists lane_box($index)]} {
+      lassign $lane_box($index) lx0 ly0 lx1 ly1
+      lappend channels [expr {$index < 4 ? $middle_x0 - $lx1 : $lx0 - $middle_x1}]
+    }
+  }
+  set west_channel [tcl::mathfunc::max {*}[lrange $channels 0 3]]
+  set east_channel [tcl::mathfunc::max {*}[lrange $channels 4 end]]
+  set narrowest [tcl::mathfunc::min {*}$channels]
+  judge {[llength $channels] == 8 && $narrowest > 0 && $west_channel <= 12.0 && $east_channel <= 12.0} \
+    "channels [format %.3f $west_channel] and [format %.3f $east_channel] um, at most 12"
 
-  # macros: 13, fixed, unrotated, halo, below the notch
+  # macros of one kind in one row face each other in pairs, MY on the left and R0 on the right; a lone one is R0
+  set rows [dict create]
+  foreach inst $macros {
+    dict lappend rows "[[$inst getMaster] getName] [[$inst getBBox] yMin]" [list [[$inst getBBox] xMin] $inst]
+  }
+  set facing {}
+  dict for {row members} $rows {
+    set members [lsort -integer -index 0 $members]
+    set count [llength $members]
+    for {set position 0} {$position < $count} {incr position} {
+      set expected [expr {$count == 1 || $position % 2 ? "R0" : "MY"}]
+      set inst [lindex $members $position 1]
+      if {[$inst getOrient] ne $expected} {
+        lappend facing "[$inst getName] [$inst getOrient]"
+      }
+    }
+  }
+  judge {[llength $facing] == 0} "macro pairs face each other, MY left and R0 right ([lrange $facing 0 3])"
+
+  # macros: 13, fixed, halo, below the notch
   set bad_macros {}
   foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
-    if {[$inst getOrient] ni {R0 MY MX R180}} {
-      lappend bad_macros "$name rotated"
-    }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       lappend bad_macros "$name not fixed"
     }
@@ -299,6 +363,10 @@ if {$level eq "lane"} {
     }
   }
   judge {[llength $wrong] == 0} "pin sides and layers ([llength $wrong] wrong: [lrange $wrong 0 4])"
+
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  puts [format "top utilization %.1f%% with lanes and macros, %.1f%% of standard cells over the core" \
+    [expr {100.0 * [placed_area $block 1] / $core_area}] [expr {100.0 * [placed_area $block 0] / $core_area}]]
 
   # global route adds M8 under a die-wide obstruction and counts guides on it, so the settings file rules
   set limit [routing_limit flow/top/settings.tcl]
