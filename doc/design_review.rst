@@ -61,7 +61,10 @@ First review
        into pins on each lane's north edge, top M7 straps that leave 60% of
        M7 free, and a per-layer recount at the first floorplan. If global
        route overflows in an arm, the two wide buses become two beats of 128
-       bits.
+       bits. The first global route of the top overflowed (63,865 at run
+       top-place-1), chiefly in the middle column and in the channels beside
+       lanes 1 and 5, so the frame and spawn buses are now two beats of 128
+       bits each.
      - flow: top global route
    * - Lane 0's core runs a task, one task waits in its dispatch register and
        two in staging, while its local queue is empty. Idle lanes report the

@@ -135,8 +135,11 @@ Bits      Field
 47:0      continuation PC, from the flit
 50:48     priority, from the flit
 59:51     frame index
-63:60     zero
+63:60     check bits
 ========= =============================================================
+
+Bit 60 + i is the even parity of bits 15i + 14 to 15i (i = 0 to 3), so
+the four check bits together cover bits 59:0.
 
 Dispatch word
 ~~~~~~~~~~~~~
@@ -373,14 +376,14 @@ Port                  Dir    Width Function
 ``frq_entry``         out    1     staging entry that waits for it
 ``frd_valid``         in     1     frame read data for this lane
 ``frd_entry``         in     1     staging entry that the data belongs to
-``frd_data``          in     256   the frame
+``frd_data``          in     128   one half of the frame
 ``rel_valid``         out    1     frame release pulse at task end
 ``rel_frame``         out    9     the frame released
 ``rsv_grant``         in     1     one spawn reservation granted
 ``rsv_return``        out    1     one unused reservation returned
 ``spn_req``           out    1     one spawn is ready (pulse a spawn)
 ``spn_grant``         in     1     the oldest requested spawn is granted
-``spn_flit``          out    256   the granted spawn, home id filled in
+``spn_flit``          out    128   one half of the granted spawn, home id filled in
 ``cfg_valid``         in     1     a configuration byte arrives
 ``cfg_data``          in     8     the byte
 ``core_clk``          in     1     clock
@@ -399,11 +402,22 @@ Rules at the lane boundary:
   do.
 * A lane has at most two frame requests outstanding, one per staging entry.
   Data returns with the entry's index, in any order.
+* A frame arrives in two consecutive cycles. In the cycle in which
+  ``frd_valid`` is high at the lane's pin, ``frd_data`` holds frame bits
+  127:0 and ``frd_entry`` the staging entry. In the next cycle ``frd_data``
+  holds bits 255:128, and ``frd_valid`` and ``frd_entry`` are don't care for
+  this delivery.
+* The frame bus is shared by the four lanes of an arm (lanes 0 to 3, lanes 4
+  to 7), and the top never starts frame deliveries on one arm in consecutive
+  cycles.
 * A task that ends sends ``rel_valid`` once and, if it has a spawn, one
   ``spn_req`` in the same cycle or later. A task that ends without a spawn sends ``rsv_return`` once.
-* After ``spn_grant`` is high at the lane's pin in cycle g, the lane drives the
-  granted spawn on ``spn_flit`` in cycle g + 2. Grants serve a lane's requests
-  in order, and the top grants at most one spawn in a cycle over all lanes.
+* After ``spn_grant`` is high at the lane's pin in cycle g, the lane drives
+  flit bits 127:0 of the granted spawn on ``spn_flit`` in cycle g + 2 and
+  bits 255:128 in cycle g + 3. Grants serve a lane's requests in order.
+* The top grants at most one spawn in a cycle over all lanes and never grants
+  to lanes of the same arm in consecutive cycles, so each arm's spawn bus
+  carries at most one spawn every two cycles.
 * The reservation used by a spawn is consumed when the top writes the spawn
   into the spawn-out buffer.
 
@@ -432,11 +446,12 @@ Case                                    Outcome
 ======================================= ==========================================================
 A frame write and a frame read on one   The write owns the bank in the cycle after it is
 bank                                    registered, and the read waits. Reads are granted at most
-                                        one a bank and one an arm (lanes 0 to 3, lanes 4 to 7) in
-                                        a cycle.
+                                        one a bank in a cycle and one an arm (lanes 0 to 3, lanes
+                                        4 to 7) in two cycles.
 Two lanes request a frame read in one   Order is free between lanes; each lane's two requests are
 cycle                                   answered in any order, tagged by entry.
-Two or more lanes have a spawn ready    One grant a cycle over all eight lanes, round robin.
+Two or more lanes have a spawn ready    One grant a cycle over all eight lanes, round robin, and
+                                        never to the same arm in consecutive cycles.
 Two or more lanes release frames in     All releases are accepted in that cycle, and each returns
 one cycle                               its credit as the admission limit allows.
 Two lanes could take the next           The lane with the fewest tasks held; ties round robin.

@@ -95,17 +95,17 @@ A spawn passes these units in order:
 
 #. Receive port. ``rx_valid`` and ``rx_flit`` are registered at the port. The
    flit goes into the spawn-in buffer (64 x 256 bits) or, when the buffer is
-   empty, straight into its head register.
+   empty, straight from the port register to the allocator.
 #. Frame allocator. The flit at the head of the spawn-in buffer gets a free
    frame. The flit is written into the frame store as that frame, and its
-   task descriptor (continuation PC, priority, frame index) goes into the
-   central ready queue (128 x 64 bits).
+   task descriptor (continuation PC, priority, frame index and check bits)
+   goes into the central ready queue (128 x 64 bits).
 #. Distribution. One descriptor a cycle leaves the central ready queue for a
    lane (see `Lane choice`_).
 #. Lane. The descriptor enters the local ready queue. The lane picks the task
    of highest priority, oldest first, into one of two prefetch staging entries
    and sends a frame request to the top. The frame returns on the arm's frame
-   bus, tagged with the staging entry.
+   bus in two beats of 128 bits, tagged with the staging entry.
 #. Dispatch. The complete task moves, against a spawn reservation, into the
    dispatch register and leaves on the 320-bit dispatch port.
 #. Task end. The core ends the task on its end port. The lane releases the
@@ -113,9 +113,10 @@ A spawn passes these units in order:
    in the home cluster id from its copy of the hash table and requests the
    egress.
 #. Egress. The top grants one spawn a cycle over all eight lanes, round
-   robin. The granted lane drives the flit onto its arm's spawn bus, and the
-   flit is written into the spawn-out buffer (64 x 256 bits), which feeds the
-   send port as ``tx_credit`` allows.
+   robin, and never to one arm in consecutive cycles. The granted lane drives
+   the flit onto its arm's spawn bus in two beats of 128 bits, and the flit is
+   written into the spawn-out buffer (64 x 256 bits), which feeds the send
+   port as ``tx_credit`` allows.
 
 Every signal between a lane and the top is registered in the lane and again on
 the top side in the arm register, so no valid/ready handshake crosses the
@@ -132,31 +133,37 @@ table names the register that each edge loads.
 ====== ===================================================================
 Edge   Register loaded
 ====== ===================================================================
-e      receive port register, credit and spawn-in counts updated
-e+1    spawn-in head register (bypass of the empty buffer)
-e+2    frame store write register and descriptor register
-e+3    central queue head register (bypass), and the store writes the frame
-e+4    lane chosen, descriptor output register
-e+5    arm register
-e+6    lane descriptor input register
-e+7    staging entry, ``frq_*`` and ``desc_credit`` output registers
-e+8    arm register
-e+9    frame request queue at the top
-e+10   macro read data (the read was granted in the cycle before)
-e+11   arm register
-e+12   lane frame input register, staging entry complete
+e      receive port register
+e+1    frame store write register with the descriptor, which the allocator
+       took from the port register past the empty spawn-in buffer
+e+2    descriptor output register, which distribution took past the empty
+       central ready queue to the lane chosen in the cycle before, and the
+       store writes the frame
+e+3    arm register
+e+4    lane descriptor input register
+e+5    staging entry, ``frq_*`` and ``desc_credit`` output registers
+e+6    arm register
+e+7    frame request slot at the top
+e+8    macro read data (the read was granted in the cycle before)
+e+9    read data register with frame bits 127:0, and ``frd_valid``
+e+10   arm register, first beat, and read data register with bits 255:128
+e+11   lane frame input register, first beat, and arm register, second beat
+e+12   lane frame input register, second beat, and the staging entry holds
+       bits 127:0
 e+13   dispatch register, ``core<k>_dsp_valid`` high
 e+14   the core samples ``dsp_valid``
 ====== ===================================================================
 
 The limit is 14 cycles, counted as in the interface document, so the path
-has no spare cycle. Three rules keep it at 14. The lane's pick takes the
-descriptor straight from its input register when the local queue holds nothing
-better, the read arbiter leaves out only the bank that holds a registered
-write in that cycle, and an idle lane holds unused reservations granted ahead
-of need. After a core reset the allocator grants one reservation a cycle,
-round robin, so every lane holds one about 11 cycles after the reset ends and
-its full allowance after about 67.
+has no spare cycle. The second beat of the frame bus takes the cycle that the
+single-beat bus left spare. Three rules keep the path at 14. The lane's pick
+takes the descriptor straight from its input register when the local queue
+holds nothing better, the read arbiter leaves out only the bank that holds a
+registered write and the arm that was granted in the cycle before, and an
+idle lane holds unused reservations granted ahead of need. After a core reset
+the allocator grants one reservation a cycle, round robin, so every lane holds
+one about 11 cycles after the reset ends and its full allowance after about
+67.
 
 Release-to-credit latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,12 +196,12 @@ reservation granted to usable in the lane      3
 ``rsv_return`` to counted at the top           3
 egress grant to ``spn_grant`` at the lane pin  2
 egress grant to the lane's grant register      3
-``spn_grant`` at the lane pin to ``spn_flit``  2
-``spn_flit`` to spawn-out head                 2
+``spn_grant`` at the lane pin to first beat    2
+second beat on ``spn_flit`` to spawn-out write 2
 task end sampled to ``spn_req`` at the pin     2
 ============================================== ===========================
 
-A spawn leaves on ``tx_valid`` at the earliest 11 edges after its task end is
+A spawn leaves on ``tx_valid`` at the earliest 12 edges after its task end is
 sampled, if the egress grants it at once and a send credit is held.
 
 Frame allocator
@@ -204,6 +211,13 @@ The frame store holds 512 frames of 256 bits in two banks by frame parity.
 Bank 0 holds the even frames and bank 1 the odd ones, each as two
 ``fakeram_256x128`` macros side by side (low and high 128 bits). Frame ``f``
 is word ``f / 2`` of bank ``f mod 2``.
+
+The task descriptor is formed from the frame store's write register in the
+cycle in which it is written into the central ready queue, and its four check
+bits are computed there (the rule is in the interface document). The central
+queue, the lane and the dispatch register carry all 64 bits unchanged. The
+check bits give the 32 descriptor outputs at the core ports a timing path, so
+no constant output is left in the netlist.
 
 Free lists
 ~~~~~~~~~~
@@ -220,17 +234,22 @@ Bank rules
 
 Each bank does one read or one write a cycle. The write register, loaded by
 the allocator, drives its bank in the cycle after the allocation, and it owns
-that bank in that cycle. The read arbiter grants at most one read per bank and
-one per arm (lanes 0 to 3, lanes 4 to 7) a cycle, oldest request first, and
-leaves out the bank of a registered write. A lane's two requests can be
+that bank in that cycle. The read arbiter grants at most one read per bank a
+cycle, round robin over each arm's requests, and leaves out the bank of a
+registered write. An arm (lanes 0 to 3, lanes 4 to 7) gets at most one read
+in two cycles, because the whole 256-bit frame is read at once and its frame
+bus carries the upper half in the cycle after the lower half. The read data
+register holds that half for the second beat. A lane's two requests can be
 answered in either order.
 
-The allocator steers each write to the bank that the next reads want least.
-It counts the requests in the top's request queue and in the arm registers by
-bank and takes the other bank, alternating when the counts are equal and
-falling back to the other bank when one has no free frame. The reference
-model shows one write and one read in almost every cycle at full load, with
-at most one request waiting.
+The allocator steers each write to the bank that the next read does not
+need. The write owns its bank in the next cycle, when the arm that sits out
+the current cycle is the one that can read, so the allocator looks at that
+arm's requests, in the request slots and in its arm register. When they
+want one bank only, the write takes the other. Otherwise the banks alternate,
+and a bank with no free frame passes the write to the other. At full load
+the store does one write and one read in almost every cycle, and the reads
+alternate between the arms.
 
 Admission limit
 ~~~~~~~~~~~~~~~
@@ -360,14 +379,14 @@ local ready queue, 28 descriptors          1,792
 age matrix and valid bits                  406
 descriptor input register                  65
 staging entries, 2 x (64 + 256 + 1)        642
-frame input register                       258
+frame input register, one beat            131
 dispatch register and skid, 2 x 320        640
 end input register                         267
 spawn queue, 4 x 256                       1,024
-``spn_flit`` output register               256
+``spn_flit`` output register, one beat     128
 hash table copy, 64 x 6                    384
 counters and pulses                        about 60
-total                                      about 5,800
+total                                      about 5,550
 ========================================= ====================
 
 Local queue and staging
@@ -399,9 +418,10 @@ End intake and spawn queue
 The end input register takes one task end a cycle. In the next cycle the lane
 sends ``rel_valid``. A spawn is hashed in the same cycle and enters the spawn
 queue, and ``spn_req`` follows one cycle after ``rel_valid``. A task without a
-spawn sends ``rsv_return`` instead. When ``spn_grant`` arrives, the oldest
-spawn moves to the ``spn_flit`` output register and the lane's reservation
-count falls.
+spawn sends ``rsv_return`` instead. When ``spn_grant`` arrives, bits 127:0 of
+the oldest spawn move to the ``spn_flit`` output register and the lane's
+reservation count falls. Bits 255:128 follow in the next cycle, which frees
+the queue entry.
 
 ``end_ready`` is a register, so it allows for an end that may arrive in the
 current cycle. It is high in the next cycle when (spawns in the queue after
@@ -429,13 +449,24 @@ Egress
 ------
 
 The top keeps a count of requested spawns per lane and grants one spawn a
-cycle over all eight lanes, round robin. One grant a cycle matches the one
-write a cycle that the spawn-out buffer takes, so two spawns never meet on the
-buffer. A lane's spawns are granted in the order they were requested. The
-granted lane drives ``spn_flit`` two cycles after ``spn_grant`` reaches its
-pin, the arm's spawn bus carries it through a mux chain and the arm register,
-and the flit is written into the spawn-out buffer. The write consumes the
-spawn's reservation in the same edge that raises the spawn-out count.
+cycle over all eight lanes. Within an arm the grant goes round robin, and the
+arms take turns when both have spawns waiting. An arm that was granted in the
+last cycle is left out, so with spawns waiting in one arm only the egress
+grants every other cycle. One grant a cycle matches the one write a cycle that
+the spawn-out buffer takes, so two spawns never meet on the buffer. A lane's
+spawns are granted in the order they were requested.
+
+The granted lane drives bits 127:0 on ``spn_flit`` two cycles after
+``spn_grant`` reaches its pin and bits 255:128 in the next cycle. The arm's
+spawn bus is a chain of stages (``csu_spawn_stage``), one beside each lane,
+each kept as its own instance. A stage ORs its lane's flit, gated by a
+registered select, onto the bus from the stage before. The chains run from the
+arm's ends toward the join beside lane 2 (lane 6 in the east arm), where the
+middle column takes the bus: lane 0 to lane 1 to lane 2, and lane 3 to lane 2.
+The arm register at the join captures the two halves in consecutive cycles,
+and the whole flit is then written into the spawn-out buffer. The write
+consumes the spawn's reservation in the same edge that raises the spawn-out
+count.
 
 The send port sends the head of the spawn-out buffer in any cycle in which it
 holds a send credit and ``tx_link`` is high. When ``tx_link`` rises its credit
@@ -718,13 +749,14 @@ lightly used around the store where the buses meet.
 Arm buses and tracks
 ~~~~~~~~~~~~~~~~~~~~
 
-Each arm has one broadcast frame bus (256 bits), one shared spawn bus (256
-bits) and one shared descriptor bus (64 bits). Only one read per arm, one
-spawn and one descriptor move in a cycle, so the lanes of an arm share them
-and have their own valid, entry, credit and pulse wires. Each bus has one arm
-register per direction, placed where the bus enters the arm at mid-height, so
-every lane sees the same latency and no top path crosses more than half an arm
-(about 175 um) in one cycle.
+Each arm has one broadcast frame bus (128 bits), one shared spawn bus (128
+bits) and one shared descriptor bus (64 bits). A frame or a spawn takes two
+beats on its bus, and only one frame per arm, one spawn and one descriptor
+start in a cycle, so the lanes of an arm share the buses and have their own
+valid, entry, credit and pulse wires. Each bus has one arm register per
+direction, placed where the bus enters the arm at mid-height, so every lane
+sees the same latency and no top path crosses more than half an arm (about
+175 um) in one cycle.
 
 The busiest section is the channel beside lanes 1 and 5, which carries the
 signals of lanes 0 and 1 (or 4 and 5).
@@ -732,11 +764,11 @@ signals of lanes 0 and 1 (or 4 and 5).
 ============================================== ========
 Wires in the section beside lane 1             Count
 ============================================== ========
-frame bus with ``frd_valid`` and ``frd_entry``  260
-spawn bus                                      256
+frame bus with ``frd_valid`` and ``frd_entry``  132
+spawn bus                                      128
 descriptor bus                                 64
 other per-lane wires, 2 x 41                   82
-total                                          662
+total                                          406
 ============================================== ========
 
 The 41 other per-lane wires are ``desc_valid``, ``desc_credit``, ``frq_*``
@@ -753,19 +785,23 @@ channel, 11.988 um          M7       0.064   187    154          107
 over the lane, 77.922 um    M7       0.064   1,218  971          0
 =========================== ======== ======= ====== ============ ====================
 
-The channel alone leaves 720 free tracks for 662 wires, which is too full for
-pin access and repeaters. The frame bus therefore runs on M7 over the lanes.
-Its ``frd_*`` pins are on each lane's north edge, so a bus wire drops through
-a via stack into the pin in the gap above the lane and needs no turn. The
-bus enters the arm through the middle gap, runs north over lanes 1 and 0 (or 5
-and 4) and south over lane 2 (or 6), taking 260 of the 971 free M7 tracks
-over a lane (27%). The spawn bus, descriptor bus and other per-lane wires stay
-in the channel, 402 wires on 720 tracks (56%). Over the lanes the top's M7
-straps must leave at least 60% of M7 free, and they leave 80%. The first
-global route does not yet follow this plan. It puts no wire on M7 across the
-middle of a lane and 555 wires across the channel beside lane 1 (586 beside
-lane 5). If the top's global route overflows in an arm, the frame and spawn
-buses become two beats of 128 bits.
+The buses were first planned at 256 bits each, 662 wires in this section. The
+first global route of the top (run top-place-1) overflowed by 63,865, chiefly
+in the middle column, where the frame and spawn buses leave it, and in the
+channels beside lanes 1 and 5. It put no wire on M7 across the middle of a
+lane and 555 wires across the channel beside lane 1 (586 beside lane 5). The
+frame and spawn buses were therefore made two beats of 128 bits, which is the
+plan's fallback for overflow in an arm.
+
+The frame bus runs on M7 over the lanes. Its ``frd_*`` pins are on each
+lane's north edge, so a bus wire drops through a via stack into the pin in
+the gap above the lane and needs no turn. The bus enters the arm through the
+middle gap, runs north over lanes 1 and 0 (or 5 and 4) and south over lane 2
+(or 6), taking 132 of the 971 free M7 tracks over a lane (14%). The spawn
+bus, descriptor bus and other per-lane wires stay in the channel, 274 wires on
+720 tracks (38%). Between two adjacent stages of the spawn chain only the
+128 bus wires run. Over the lanes the top's M7 straps must leave at least 60%
+of M7 free, and they leave 80%.
 
 Pins
 ~~~~
@@ -785,8 +821,8 @@ Pins                             Side
 ================================ ================================================
 
 A lane has 590 core pins on its outer edge, placed on M4 and M6 at 0.13 um
-average pitch. Its ``frd_*`` pins (258) are on its north edge on M5, and its
-other top-facing pins (about 360) on its inner edge on M4 and M6. The top's
+average pitch. Its ``frd_*`` pins (130) are on its north edge on M5, and its
+other top-facing pins (about 235) on its inner edge on M4 and M6. The top's
 ``core<k>_*`` pins lie opposite the lane's pins, so each connects by a short
 stub.
 
@@ -899,54 +935,55 @@ Reference model
 ``model/csu_model.py`` is a cycle-level model of the top pipeline in Python
 (standard library only). It contains the receive port with the 4-bit credit
 count, the spawn-in buffer, the allocator with both limits and both banks,
-the bank and arm rules, the central queue, lane choice, the lanes (local
-queue, staging, dispatch stage, end intake and spawn queue), reservations with
-the allowance and its returns, the egress, the spawn-out buffer and the send
-port, and a router and eight cores around them. Every latency in the tables
-above is modelled by the register it names. It checks the invariants in every
-cycle and stops on the first failure. It leaves out the control ring, BIST,
-resets and flit data other than the hash.
+the bank and arm rules, the two-beat frame and spawn buses, the central queue,
+lane choice, the lanes (local queue, staging, dispatch stage, end intake and
+spawn queue), reservations with the allowance and its returns, the egress, the
+spawn-out buffer and the send port, and a router and eight cores around them.
+Every latency in the tables above is modelled by the register it names, and
+both bypasses of an empty buffer are modelled. It checks the invariants in
+every cycle and stops on the first failure. It leaves out the control ring,
+BIST, resets and flit data other than the hash.
 
-The model sets its local queue depth to 24 itself and does not read
-``rtl/csu_pkg.sv``, so its figures below are at depth 24, with an admission
-limit of 320 for eight lanes.
+The model takes the local queue depth from its option ``--queue-depth`` (16 to
+28, default 28) and does not read ``rtl/csu_pkg.sv``. The figures below are at
+depth 28, with an admission limit of 352 for eight lanes.
 
 The workload is uniform traffic. The router offers a flit in every cycle in
 which it holds a credit and takes back one sent flit a cycle, returning its
 credit after two cycles (16 slots). Every core keeps ``dsp_ready`` high, runs
-each task for a uniformly random 4 to 40 cycles, ends at most one task a
-cycle and ends every task with a spawn. Throughput is measured over 20,000
-cycles after 2,000 cycles of warm-up.
+each task for a uniformly random 4 to 40 cycles (options ``--run-min`` and
+``--run-max``), ends at most one task a cycle and ends every task with a
+spawn. Throughput is measured over 20,000 cycles after 2,000 cycles of
+warm-up.
 
-It is run from the project's root:
+The figures below were made from the project's root by:
 
 .. code-block:: none
 
-   mkdir -p build/model
-   python3 model/csu_model.py --seed 1 > build/model/csu_model.log
+   python3 model/csu_model.py --seed 1 --queue-depth 28
 
-It takes about 13 seconds and prints:
+It takes about 10 seconds and prints:
 
 ================================= ========== =====================================
 Figure                            Value      Case
 ================================= ========== =====================================
 ``accept_permille``               1000       uniform traffic (target 900)
-``dispatch_permille``             1000       uniform traffic (target 900)
-``send_permille``                 1001       uniform traffic, whole run
+``dispatch_permille``             997        uniform traffic (target 900)
+``send_permille``                 998        uniform traffic, whole run
 ``idle_latency_cycles``           14         one lane busy, others idle, 40
                                              spawns (limit 14)
 ``idle_latency_min_cycles``       14         the same, shortest
 ``release_to_credit_cycles``      6          every queue full, 22 patterns of
                                              task ends (limit 6)
 ``credits_in_one_cycle``          8          eight ends in one cycle
-``reserve8_dispatch_permille``    209        ``RESERVE_SIZE`` lowered to 8 under
+``reserve8_dispatch_permille``    204        ``RESERVE_SIZE`` lowered to 8 under
                                              traffic (4 refused)
-``reserve64_dispatch_permille``   1000       raised back to 64
-``four_lanes_dispatch_permille``  872        lanes 0 to 3 disabled under traffic
+``reserve64_dispatch_permille``   998        raised back to 64
+``four_lanes_dispatch_permille``  500        lanes 0 to 3 disabled under traffic
 ``relink_accept_permille``        1000       receive enable cleared and set again
 ``stall_spawn_out_slots``         64         ``tx_credit`` withheld for 3,000
                                              cycles
-``unstall_dispatch_permille``     1000       after the stall
+``unstall_dispatch_permille``     997        after the stall
 ================================= ========== =====================================
 
 It also prints the BIST operation counts of the table above, and ends with
@@ -954,23 +991,36 @@ It also prints the BIST operation counts of the table above, and ends with
 the link case no flit was dropped, the credits were void after the window,
 and the BIST start condition stayed false until the block had emptied.
 
-The block takes a flit in every cycle under this workload, so nothing in it
-limits throughput below the router's rate. The frame store carries one write
-and one read in almost every cycle with at most one request waiting, and the
-egress grants in almost every cycle. The cores' task length is what can limit
-it. A lane has at most 8 tasks between its dispatch register and the egress
-grant of their spawns, so at 0.9 tasks a cycle a reservation must be free
-again within about 64 / 0.9 = 71 cycles. The model shows a reservation bound
-to a task for about 13 cycles more than the task's run, with about two
-reservations on their way at any time, so the block holds 900 up to a mean run
-of about 50 cycles. With runs of 1 to 100 cycles (mean 50.5) the model gives
-912, and with 30 to 90 cycles (mean 60) 812.
+The block takes a flit in almost every cycle under this workload. Each arm
+takes one frame delivery every two cycles, so the two arms together deliver
+at most one frame a cycle, which is exactly the router's rate. This rate is
+nearly reached because the reads alternate between the arms and the write
+steering keeps the bank of the next read free. With lanes 0 to 3 disabled,
+one arm carries every frame and every spawn, so dispatch is at most 500 per
+1,000 cycles.
+
+The cores' task length can limit throughput as well. A lane has at most 8
+tasks between its dispatch register and the egress grant of their spawns, so
+at 0.9 tasks a cycle a reservation must be free again within about 64 / 0.9 =
+71 cycles. With mean runs of 50 cycles and more, the model shows a
+reservation bound to a task for about 13 to 14 cycles more than the task's
+run, with two to three reservations on their way at any time. With runs of 1
+to 100 cycles (mean 50.5) the model gives 877, and with 30 to 90 cycles (mean
+60) 792.
 
 Testbench runs
 --------------
 
 The self-checking testbench drives and checks the ports only, from the
-interface document and the figures above. Its runs are:
+interface document and the figures above. Every run checks each task that a
+core takes against the flit it came from, including the descriptor's check
+bits. The runs workload, order_stall, reserve_size, lane_control, reset_ring
+and random end with a frame order check. In the empty block 160 spawns
+arrive while the cores hold the tasks they take, so no frame is freed until
+all have their frames, and every task is then dispatched. Each bank must have
+handed out its lowest free frames, apart from the two already held in its
+pick registers, so a frame that a release failed to free shows up there. The
+runs are:
 
 ================ ================================================================
 Run              Checks
@@ -996,4 +1046,6 @@ reset_both       Both resets together at their minimum lengths from a random
                  state.
 bist             A start refused during traffic and accepted after draining,
                  then done with no fail bit on all 13 macros.
+random           Random phases of traffic, register writes, link changes and
+                 resets, with a quiet check every six phases (seeds 1 and 2).
 ================ ================================================================

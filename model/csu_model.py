@@ -7,7 +7,6 @@ import time
 
 LANES = 8
 FRAMES = 512
-LOCAL_QUEUE_DEPTH = 24
 CENTRAL_SLOTS = 128
 SPAWN_IN_SLOTS = 64
 SPAWN_OUT_SLOTS = 64
@@ -20,6 +19,8 @@ ROUTER_STOP_CYCLES = 2
 ROUTER_TX_SLOTS = 16
 ROUTER_TX_LATENCY = 2
 HOP = 3
+FRAME_BEATS = 2
+SPAWN_BEATS = 2
 
 
 class CheckError(Exception):
@@ -61,8 +62,8 @@ class Wire:
 
 
 class Fifo:
-    # head register in front of a 1R1W macro: a push into an empty buffer
-    # reaches the head in the next cycle, and a pop is refilled in the next cycle
+    # head register in front of a 1R1W macro, refilled in the cycle after a pop
+    # the caller takes a push into an empty buffer straight from its source
     def __init__(self):
         self.head = None
         self.memory = collections.deque()
@@ -152,8 +153,9 @@ class Core:
 
 
 class Model:
-    def __init__(self, seed, run_low=4, run_high=40):
+    def __init__(self, seed, depth, run_low=4, run_high=40):
         self.rng = random.Random(seed)
+        self.depth = depth
         self.now = 0
         self.lanes = [Lane(k) for k in range(LANES)]
         self.cores = [Core(self.rng, run_low, run_high) for _ in range(LANES)]
@@ -190,13 +192,14 @@ class Model:
         # central queue and distribution
         self.central = Fifo()
         self.central_count = 0
-        self.desc_credits = [LOCAL_QUEUE_DEPTH] * LANES
+        self.desc_credits = [depth] * LANES
         self.tasks_held = [0] * LANES
         self.distribution_pointer = 0
 
         # frame reads
         self.read_queue = []
         self.read_age = 0
+        self.frame_bus_free = [0, 0]
 
         # reservations and egress
         self.granted = 0
@@ -204,6 +207,7 @@ class Model:
         self.grant_pointer = 0
         self.spawn_pending = [0] * LANES
         self.egress_pointer = 0
+        self.spawn_bus_free = [0, 0]
         self.spawn_out = Fifo()
         self.spawn_out_count = 0
         self.send_credits = 0
@@ -212,13 +216,13 @@ class Model:
         self.desc_wire = Wire(HOP)
         self.frq_wire = Wire(HOP)
         self.credit_back_wire = Wire(HOP)
-        self.frd_wire = Wire(HOP)
+        self.frd_wire = Wire(HOP + FRAME_BEATS)
         self.release_wire = Wire(HOP)
         self.rsv_grant_wire = Wire(HOP)
         self.rsv_return_wire = Wire(HOP)
         self.spn_req_wire = Wire(HOP + 1)
         self.spn_grant_wire = Wire(HOP)
-        self.spawn_bus = Wire(2)
+        self.spawn_bus = Wire(1 + SPAWN_BEATS)
         self.cfg_wire = Wire(HOP + 1)
         self.end_wire = Wire(1)
 
@@ -280,7 +284,7 @@ class Model:
                 and self.spawn_bus.count() == 0 and sum(self.spawn_pending) == 0)
 
     def admission_limit(self):
-        return CENTRAL_SLOTS + LOCAL_QUEUE_DEPTH * sum(self.lane_enable)
+        return CENTRAL_SLOTS + self.depth * sum(self.lane_enable)
 
     # one core_clk cycle
 
@@ -381,7 +385,7 @@ class Model:
             task.order = lane.arrivals
             lane.arrivals += 1
             lane.local.append(task)
-            check(len(lane.local) <= LOCAL_QUEUE_DEPTH, "local queue overflow")
+            check(len(lane.local) <= self.depth, "local queue overflow")
         for lane_index, entry in self.frd_wire.take(now):
             lane = self.lanes[lane_index]
             check(lane.staging[entry] is not None and not lane.staging[entry][1], "frame for an idle entry")
@@ -430,11 +434,13 @@ class Model:
     def decide_egress(self, now):
         for offset in range(LANES):
             k = (self.egress_pointer + offset) % LANES
-            if self.spawn_pending[k] > 0:
+            arm = self.lanes[k].arm
+            if self.spawn_pending[k] > 0 and now >= self.spawn_bus_free[arm]:
                 self.spawn_pending[k] -= 1
                 self.held[k] -= 1
                 self.spn_grant_wire.send(now, k)
                 self.egress_pointer = (k + 1) % LANES
+                self.spawn_bus_free[arm] = now + SPAWN_BEATS
                 return
 
     def decide_send(self, now):
@@ -446,7 +452,7 @@ class Model:
 
     def decide_reads(self, now, write_bank):
         busy_banks = set() if write_bank is None else {write_bank}
-        busy_arms = set()
+        busy_arms = {arm for arm in range(2) if now < self.frame_bus_free[arm]}
         remaining = []
         for request in self.read_queue:
             age, lane_index, entry, task = request
@@ -457,22 +463,30 @@ class Model:
                 continue
             busy_banks.add(bank)
             busy_arms.add(arm)
+            self.frame_bus_free[arm] = now + FRAME_BEATS
             self.frd_wire.send(now, (lane_index, entry))
         self.read_queue = remaining
 
     def decide_allocation(self, now, central_q, write_bank):
+        # a flit that arrives at an empty buffer is taken from the port register
         flit = self.spawn_in.head
+        bypass = flit is None and len(self.spawn_in) == 0 and self.rx_push is not None
+        if bypass:
+            flit = self.rx_push
         if flit is None or central_q >= CENTRAL_SLOTS:
             return False
 
-        # steer the write away from the bank that the next reads want
-        demand = [0, 0]
-        for _, _, _, task in self.read_queue:
-            demand[task.frame & 1] += 1
-        for _, _, task in self.frq_wire.peek(now + 1):
-            demand[task.frame & 1] += 1
+        # steer the write away from the bank wanted by the arms that can read while it is written
+        readers = {arm for arm in range(2) if self.frame_bus_free[arm] <= now + 1}
+        demand = [False, False]
+        for _, lane_index, _, task in self.read_queue:
+            if self.lanes[lane_index].arm in readers:
+                demand[task.frame & 1] = True
+        for lane_index, _, task in self.frq_wire.peek(now + 1):
+            if self.lanes[lane_index].arm in readers:
+                demand[task.frame & 1] = True
         if demand[0] != demand[1]:
-            bank = 0 if demand[0] < demand[1] else 1
+            bank = 1 if demand[0] else 0
         else:
             bank = self.bank_toggle
         if not self.free[bank]:
@@ -490,10 +504,16 @@ class Model:
         self.central_count += 1
         self.write_register.send(now, (bank, frame))
         self.descriptor_register.send(now, flit)
+        if bypass:
+            self.rx_push = None
+            return False
         return True
 
     def decide_distribution(self, now, tasks_held_q, desc_credits_q):
         task = self.central.head
+        bypass = task is None and len(self.central) == 0 and self.descriptor_push is not None
+        if bypass:
+            task = self.descriptor_push
         if task is None:
             return
         best = None
@@ -508,7 +528,10 @@ class Model:
         self.desc_credits[best] -= 1
         self.tasks_held[best] += 1
         self.central_count -= 1
-        self.central_popped = True
+        if bypass:
+            self.descriptor_push = None
+        else:
+            self.central_popped = True
         self.distribution_pointer = (best + 1) % LANES
         self.descriptors_to_lane[best] += 1
         self.desc_wire.send(now, (best, task))
@@ -646,7 +669,7 @@ class Model:
         check(self.spawn_in_count == len(self.spawn_in), "spawn-in count")
         check(self.credits + self.spawn_in_count <= SPAWN_IN_SLOTS, "spawn-in slots")
         total = self.credits + self.spawn_in_count + self.frames_in_use
-        check(total <= CENTRAL_SLOTS + LOCAL_QUEUE_DEPTH * LANES, "admission limit")
+        check(total <= CENTRAL_SLOTS + self.depth * LANES, "admission limit")
         if self.rx_link and all(self.router_link):
             in_flight = self.router_credits + self.rx_wire.count() + sum(self.rx_credit_wire.items())
             check(in_flight == self.credits, "receive credits %d against %d" % (in_flight, self.credits))
@@ -660,7 +683,7 @@ class Model:
             k = lane.index
             in_flight = sum(1 for item in self.desc_wire.items() if item[0] == k)
             back = sum(1 for item in self.credit_back_wire.items() if item == k)
-            check(self.desc_credits[k] + in_flight + len(lane.local) + back == LOCAL_QUEUE_DEPTH,
+            check(self.desc_credits[k] + in_flight + len(lane.local) + back == self.depth,
                   "descriptor credits of lane %d" % k)
 
         # reservations and spawn-out slots
@@ -691,8 +714,8 @@ def bring_up(model):
     model.run(100)
 
 
-def uniform(seed, cycles, warmup):
-    model = Model(seed)
+def uniform(seed, depth, cycles, warmup, run_low, run_high):
+    model = Model(seed, depth, run_low, run_high)
     bring_up(model)
     model.run(warmup)
     accepted = model.accepted
@@ -703,8 +726,8 @@ def uniform(seed, cycles, warmup):
     return model, accept, dispatch
 
 
-def idle_latency(seed):
-    model = Model(seed, run_low=6, run_high=12)
+def idle_latency(seed, depth):
+    model = Model(seed, depth, run_low=6, run_high=12)
     model.router_offer = False
     bring_up(model)
 
@@ -741,8 +764,8 @@ def idle_latency(seed):
     return max(latencies), min(latencies)
 
 
-def credit_return(seed):
-    model = Model(seed)
+def credit_return(seed, depth):
+    model = Model(seed, depth)
     for core in model.cores:
         core.hold = True
     bring_up(model)
@@ -752,7 +775,7 @@ def credit_return(seed):
     check(model.frames_in_use == limit and model.credits == 0 and model.spawn_in_count == 0,
           "block not full: frames %d credits %d spawn-in %d" % full)
     for lane in model.lanes:
-        check(len(lane.local) == LOCAL_QUEUE_DEPTH and len(lane.staging_order) == STAGING_ENTRIES,
+        check(len(lane.local) == model.depth and len(lane.staging_order) == STAGING_ENTRIES,
               "lane %d queues not full" % lane.index)
 
     worst = 0
@@ -779,8 +802,8 @@ def credit_return(seed):
     return worst, eight_at_once
 
 
-def reserve_change(seed):
-    model = Model(seed)
+def reserve_change(seed, depth):
+    model = Model(seed, depth)
     bring_up(model)
     model.run(2000)
     refused = not model.write_reserve_size(4)
@@ -798,8 +821,8 @@ def reserve_change(seed):
     return refused, low, held, high
 
 
-def lane_control(seed):
-    model = Model(seed)
+def lane_control(seed, depth):
+    model = Model(seed, depth)
     bring_up(model)
     model.run(2000)
     model.write_lane_enable(0xF0)
@@ -816,8 +839,8 @@ def lane_control(seed):
     return returned, half
 
 
-def link_drain(seed):
-    model = Model(seed)
+def link_drain(seed, depth):
+    model = Model(seed, depth)
     bring_up(model)
     model.run(2000)
     model.write_link(False, True)
@@ -835,8 +858,8 @@ def link_drain(seed):
     return dropped, voided, allowed_early, allowed, resumed
 
 
-def network_stall(seed):
-    model = Model(seed)
+def network_stall(seed, depth):
+    model = Model(seed, depth)
     bring_up(model)
     model.run(2000)
     model.router_tx_stall = True
@@ -865,36 +888,42 @@ def bist_cycles():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--queue-depth", type=int, default=28, choices=range(16, 29), metavar="16..28")
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--warmup", type=int, default=2000)
+    parser.add_argument("--run-min", type=int, default=4)
+    parser.add_argument("--run-max", type=int, default=40)
     arguments = parser.parse_args()
     started = time.time()
+    depth = arguments.queue_depth
+    print("local queue depth %d, admission limit %d" % (depth, CENTRAL_SLOTS + depth * LANES))
 
     try:
-        model, accept, dispatch = uniform(arguments.seed, arguments.cycles, arguments.warmup)
+        model, accept, dispatch = uniform(arguments.seed, depth, arguments.cycles, arguments.warmup,
+                                          arguments.run_min, arguments.run_max)
         print("FIGURE accept_permille %d" % accept)
         print("FIGURE dispatch_permille %d" % dispatch)
         print("FIGURE send_permille %d" % (1000 * model.sent // (model.now - 100)))
 
-        worst, best = idle_latency(arguments.seed)
+        worst, best = idle_latency(arguments.seed, depth)
         print("FIGURE idle_latency_cycles %d" % worst)
         print("FIGURE idle_latency_min_cycles %d" % best)
 
-        worst_credit, eight = credit_return(arguments.seed)
+        worst_credit, eight = credit_return(arguments.seed, depth)
         print("FIGURE release_to_credit_cycles %d" % worst_credit)
         print("FIGURE credits_in_one_cycle %d" % eight)
 
-        refused, low, held, high = reserve_change(arguments.seed)
+        refused, low, held, high = reserve_change(arguments.seed, depth)
         print("FIGURE reserve8_dispatch_permille %d" % low)
         print("FIGURE reserve64_dispatch_permille %d" % high)
 
-        returned, half = lane_control(arguments.seed)
+        returned, half = lane_control(arguments.seed, depth)
         print("FIGURE four_lanes_dispatch_permille %d" % half)
 
-        dropped, voided, allowed_early, allowed, resumed = link_drain(arguments.seed)
+        dropped, voided, allowed_early, allowed, resumed = link_drain(arguments.seed, depth)
         print("FIGURE relink_accept_permille %d" % resumed)
 
-        stalled, stall_resumed = network_stall(arguments.seed)
+        stalled, stall_resumed = network_stall(arguments.seed, depth)
         print("FIGURE stall_spawn_out_slots %d" % stalled[0])
         print("FIGURE unstall_dispatch_permille %d" % stall_resumed)
 

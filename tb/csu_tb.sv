@@ -554,10 +554,13 @@ module csu_tb;
   endtask
 
   // in an empty block each bank hands out its lowest free frames, apart from the two it already holds in registers
+  // the cores hold the first tasks until every flit has its frame, so no frame is freed during the check
   task automatic check_lowest_frames(string where, int total);
     int taken [2];
     int rank_limit;
     longint start;
+    for (int f = 0; f < 512; f++) u_scoreboard.frame_seen[f] = 1'b0;
+    u_scoreboard.frame_log = 1'b1;
     for (int k = 0; k < 8; k++) begin
       u_cores.hold[k] = 1'b1;
       u_cores.ready_mode[k] = 1;
@@ -565,20 +568,24 @@ module csu_tb;
     u_router.rx_budget = total;
     u_router.rx_rate = 100;
     start = u_scoreboard.cycle;
-    while (u_scoreboard.running_total() < total && u_scoreboard.cycle < start + 3000) @(negedge core_clk);
+    while (u_router.rx_budget != 0 && u_scoreboard.cycle < start + 3000) @(negedge core_clk);
     u_router.rx_rate = 0;
-    if (u_scoreboard.running_total() != total) begin
-      fail($sformatf("%s: %0d of %0d tasks reached the cores", where, u_scoreboard.running_total(), total));
+    cycles(80);
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.pending_flit.num() != 0 && u_scoreboard.cycle < start + 5000) @(negedge core_clk);
+    u_scoreboard.frame_log = 1'b0;
+    if (u_router.rx_budget != 0 || u_scoreboard.pending_flit.num() != 0) begin
+      fail($sformatf("%s: %0d of %0d tasks still waiting for dispatch", where, u_scoreboard.pending_flit.num() + u_router.rx_budget, total));
     end else begin
       for (int b = 0; b < 2; b++) taken[b] = 0;
-      for (int f = 0; f < 512; f++) taken[f % 2] += u_scoreboard.frame_busy[f];
+      for (int f = 0; f < 512; f++) taken[f % 2] += u_scoreboard.frame_seen[f];
       for (int f = 0; f < 512; f++) begin
         rank_limit = taken[f % 2] - 2;
-        if (f / 2 < rank_limit && !u_scoreboard.frame_busy[f])
+        if (f / 2 < rank_limit && !u_scoreboard.frame_seen[f])
           fail($sformatf("%s: frame %0d was passed over while bank %0d handed out %0d frames", where, f, f % 2, taken[f % 2]));
       end
     end
-    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
     drain(where);
   endtask
 
@@ -610,7 +617,7 @@ module csu_tb;
     if (accept_permille < 900) fail($sformatf("%0d flits accepted per 1000 cycles, below 900", accept_permille));
     if (dispatch_permille < 900) fail($sformatf("%0d tasks dispatched per 1000 cycles, below 900", dispatch_permille));
     quiet_check("workload");
-    check_lowest_frames("workload", 48);
+    check_lowest_frames("workload", 160);
   endtask
 
   task automatic test_idle_latency();
@@ -806,6 +813,7 @@ module csu_tb;
     cycles(800);
     u_cores.ready_mode[3] = 1;
     quiet_check("order_stall");
+    check_lowest_frames("order_stall", 160);
   endtask
 
   task automatic progress(string where, int span, int minimum);
@@ -877,6 +885,7 @@ module csu_tb;
     traffic_mixed();
     progress("reserve_size restored", 1000, 100);
     quiet_check("reserve_size");
+    check_lowest_frames("reserve_size", 160);
     check_registers(1'b0);
   endtask
 
@@ -992,6 +1001,7 @@ module csu_tb;
     cycles(500);
     check_registers(1'b1);
     quiet_check("lane_control");
+    check_lowest_frames("lane_control", 160);
   endtask
 
   // a write to one hash entry that meets a core reset
@@ -1156,6 +1166,7 @@ module csu_tb;
     check_registers(1'b1);
     check_occupancy();
     quiet_check("reset_ring");
+    check_lowest_frames("reset_ring", 160);
     check_registers(1'b0);
   endtask
 
@@ -1420,7 +1431,7 @@ module csu_tb;
     reg_write(RESERVE_SIZE, 32'd64);
     check_registers(1'b1);
     quiet_check("random");
-    check_lowest_frames("random", 48);
+    check_lowest_frames("random", 160);
   endtask
 
   // test selection

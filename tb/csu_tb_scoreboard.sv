@@ -91,6 +91,10 @@ module csu_tb_scoreboard #(
   longint watch_offer = -1;
   int watch_lane = -1;
 
+  // frames of the tasks taken while the log is on
+  bit frame_log = 1'b0;
+  bit frame_seen [512];
+
   // order log of one lane
   bit log_enable = 1'b0;
   int log_lane = 0;
@@ -463,6 +467,7 @@ module csu_tb_scoreboard #(
       fail($sformatf("core%0d descriptor check bits of task %08x are %h, expected %h", k, serial, descriptor[63:60], check_bits(descriptor[59:0])));
     if (frame_busy[frame]) fail($sformatf("core%0d took task %08x with frame %0d, which task %08x still holds", k, serial, frame, frame_serial[frame]));
     frame_busy[frame] = 1'b1;
+    if (frame_log) frame_seen[frame] = 1'b1;
     frame_core[frame] = k;
     frame_serial[frame] = serial;
     running[k]++;
