@@ -56,8 +56,9 @@ ring_rst_n  4 ``ring_clk`` cycles        shared with the ring
 
 At power-up both resets must be asserted together, with both clocks running,
 for at least their minimum lengths, because each side of the ring crossing
-must see the other side's handshake signal settle. They may be released in
-either order. After that either reset can be applied alone at any time.
+must see the other side's handshake signal settle. ``core_rst_n`` must stay
+low until ``ring_rst_n`` has been sampled low on four ``ring_clk`` edges, and
+after that the two may be released in either order. After that either reset can be applied alone at any time.
 
 The logic enters reset on the fourth edge after the reset port is first
 sampled low and leaves it on the fourth edge after the port is first sampled

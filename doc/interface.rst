@@ -333,7 +333,10 @@ tree. Counting the edge that first samples the reset low as edge 0, the
 domain's registers take their reset values at edge 4. Likewise the first input
 that the domain takes after reset is the one sampled at the fourth edge after
 the reset is first sampled high. At power-up both resets must be asserted
-together for at least their minimum lengths.
+together, each for at least its minimum length, and ``core_rst_n`` must stay
+low until ``ring_rst_n`` has been sampled low on four ``ring_clk`` edges.
+Otherwise the core side can leave reset while the ring node still holds its
+power-up state, and act on a request that was never made.
 
 ============== ============================ ================================================
 Reset          Minimum length               What it does

@@ -586,7 +586,10 @@ at the third, so the ring side reads it at its first normal edge when
 
 Both resets together need both lengths. At power-up both must be applied,
 because each domain's synchronizers need the other domain's handshake signal
-known.
+known, and ``core_rst_n`` must be held until the ring node is in reset (four
+``ring_clk`` edges with ``ring_rst_n`` low, 33 ``core_clk`` edges at the
+nominal clocks). The four-state reset check found that a core domain released
+at its own minimum length reads the ring node's unknown request.
 
 Link signals and the drain window
 ---------------------------------
