@@ -182,3 +182,66 @@ Second review
      - medium
      - ``rx_credit`` is a 4-bit count of credits returned in the cycle, 0 to 8.
      - credit_return
+
+Review of the two-beat buses
+----------------------------
+
+The change to two-beat frame and spawn buses was reviewed in the same way,
+against the requirements and the plan with the change only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 38 16
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Three spawns arrive in consecutive cycles at an idle block. Ties in
+       the lane choice go to the lowest index, so all three land in the west
+       arm, whose frame bus starts one frame every two cycles. The spawns
+       reach dispatch after 14, 15 and 17 cycles. A busy lane reading ahead
+       on the same arm gives 15.
+     - high
+     - Ties in the lane choice go round robin in the order 0, 4, 1, 5, 2, 6,
+       3, 7, so that tied lanes alternate between the arms. A frame request
+       from a lane that holds only one task goes first on its arm, and the
+       next store write is steered off its bank. Bursts of two to four spawns
+       then take 14 cycles each. A busy lane whose read is granted in the
+       cycle the idle lane's request arrives still gives 15 (4 of 48 phases
+       in a directed simulation). This case is open.
+     - idle_latency (one lane busy, 14); bursts: no bench run yet
+   * - Write steering by "the bank with no read this cycle" leaves the next
+       cycle's only free arm with requests of the other parity, so read slots
+       are lost in runs, 0.90 to 0.94 dispatched per cycle at saturation.
+     - medium
+     - The write is steered by the requests of the arm that reads next.
+     - workload (998 and 999 per 1000 cycles)
+   * - One round robin pointer that skips the arm granted last cycle serves
+       only lanes 0 and 4 when every lane holds spawns.
+     - medium
+     - Round robin within each arm, the arms taking turns.
+     - workload, random
+   * - A lane's flit register holds its last flit outside its granted beats,
+       and the OR chain would merge it into another lane's spawn.
+     - low
+     - Each chain stage gates its lane's flit with the top's own registered
+       grant, under reset.
+     - workload, random (every sent flit compared)
+   * - A BIST start in the cycles between a lane's last spawn request and the
+       spawn-out write.
+     - low
+     - None needed, because the start condition already counts requested,
+       granted, travelling and captured spawns. An RTL assertion holds that
+       no spawn is in flight when a start is allowed.
+     - bist, RTL assertion
+   * - The cap of one frame and one spawn per arm every two cycles is stated
+       nowhere. With lanes 4 to 7 disabled, dispatch is 0.5 per cycle.
+     - low
+     - The specification states the cap.
+     - model (lanes 0 to 3 disabled: 500 per 1000 cycles)
+   * - The wire count of the arms leaves out the ring and scan wires that come
+       down from the north edge past lanes 0, 1, 4 and 5.
+     - low
+     - The per-layer count of the top's global route includes every net.
+     - flow: top global route

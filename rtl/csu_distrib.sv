@@ -15,7 +15,8 @@ module csu_distrib
 
   output logic [7:0]  desc_valid,
   output logic [63:0] desc_data,
-  output logic [7:0]  holding
+  output logic [7:0]  holding,
+  output logic [7:0]  alone_next
 );
 
   logic [7:0][4:0] credits;
@@ -28,6 +29,7 @@ module csu_distrib
   logic [7:0]      eligible;
   logic [7:0]      last_next;
   logic [7:0]      after_last;
+  logic [7:0][2:0] position;
   logic [7:0][7:0] beats;
   logic [7:0]      choice_next;
 
@@ -43,11 +45,18 @@ module csu_distrib
 
   assign last_next = pop ? choice : last;
 
+  // round robin order 0, 4, 1, 5, 2, 6, 3, 7
+  // tied lanes are taken from the two arms in turn, so a burst into an idle block does not queue on one frame bus
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
+      position[k] = {2'(k % 4), 1'(k / 4)};
+    end
+    for (int k = 0; k < LANES; k++) begin
       after_last[k] = 1'b0;
-      for (int j = 0; j < k; j++) begin
-        after_last[k] = after_last[k] | last_next[j];
+      for (int j = 0; j < LANES; j++) begin
+        if (position[j] < position[k]) begin
+          after_last[k] = after_last[k] | last_next[j];
+        end
       end
     end
   end
@@ -61,10 +70,19 @@ module csu_distrib
         end else if (after_last[i] != after_last[j]) begin
           beats[i][j] = ~eligible[j] | (held[i] < held[j]) | ((held[i] == held[j]) & after_last[i]);
         end else begin
-          beats[i][j] = ~eligible[j] | (held[i] < held[j]) | ((held[i] == held[j]) & (i < j));
+          beats[i][j] = ~eligible[j] | (held[i] < held[j]) | ((held[i] == held[j]) & (position[i] < position[j]));
         end
       end
       choice_next[i] = eligible[i] & (&beats[i]);
+    end
+  end
+
+  // lanes that will hold exactly one task
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      alone_next[k] = ((held[k] == 6'd0) & send[k] & ~release_valid[k])
+                    | ((held[k] == 6'd1) & (send[k] == release_valid[k]))
+                    | ((held[k] == 6'd2) & ~send[k] & release_valid[k]);
     end
   end
 

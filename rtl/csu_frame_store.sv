@@ -14,6 +14,7 @@ module csu_frame_store
   input  logic [7:0]           frq_valid,
   input  logic [7:0][8:0]      frq_frame,
   input  logic [7:0]           frq_entry,
+  input  logic [7:0]           alone_next,
   output logic [1:0]           read_pending,
 
   output logic [1:0]           bank_ce,
@@ -35,6 +36,9 @@ module csu_frame_store
   logic [7:0][1:0][8:0] slot_frame;
   logic [1:0][7:0]      last;
   logic                 toggle;
+  logic [7:0]           alone;
+  logic [1:0]           arm_urgent;
+  logic [1:0]           urgent_next;
 
   logic [1:0]           tag_valid;
   logic [1:0]           tag_upper;
@@ -48,6 +52,8 @@ module csu_frame_store
   logic [1:0]           bank_free;
   logic [1:0]           arm_paused;
   logic [1:0][1:0]      arm_pending;
+  logic [1:0][1:0]      urgent_pending;
+  logic [1:0][1:0]      steer;
   logic [1:0][1:0][7:0] bank_request;
   logic [1:0][1:0]      bank_any;
   logic [1:0][7:0]      after_last;
@@ -103,11 +109,13 @@ module csu_frame_store
   assign bank_free[0] = ~(write_valid & ~write_frame[0]);
   assign bank_free[1] = ~(write_valid & write_frame[0]);
 
+  // a lane that holds only one task has an idle core waiting for this frame, so the other lanes of its arm wait behind it
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 2; b++) begin
         for (int c = 0; c < 8; c++) begin
-          bank_request[a][b][c] = request[a][c] & (request_frame[a][c][0] == b[0]) & bank_free[b] & ~arm_paused[a];
+          bank_request[a][b][c] = request[a][c] & (request_frame[a][c][0] == b[0]) & bank_free[b] & ~arm_paused[a]
+                                & (~arm_urgent[a] | alone[4 * a + c / 2]);
         end
         bank_any[a][b] = |bank_request[a][b];
       end
@@ -207,6 +215,16 @@ module csu_frame_store
     end
   end
 
+  // a slot granted in this cycle still counts, which does no harm because its arm sits out the next cycle
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      urgent_next[a] = 1'b0;
+      for (int k = 4 * a; k < 4 * a + 4; k++) begin
+        urgent_next[a] = urgent_next[a] | (alone_next[k] & ((|slot_valid[k]) | frq_valid[k]));
+      end
+    end
+  end
+
   // request slots, one per staging entry of a lane
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -222,6 +240,8 @@ module csu_frame_store
       last <= {2{8'h80}};
       toggle <= 1'b0;
       arm_paused <= '0;
+      alone <= '0;
+      arm_urgent <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         for (int e = 0; e < 2; e++) begin
@@ -235,6 +255,8 @@ module csu_frame_store
       end
       toggle <= ~toggle;
       arm_paused <= arm_grant;
+      alone <= alone_next;
+      arm_urgent <= urgent_next;
     end
   end
 
@@ -252,19 +274,23 @@ module csu_frame_store
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 2; b++) begin
         arm_pending[a][b] = 1'b0;
+        urgent_pending[a][b] = 1'b0;
         for (int k = 4 * a; k < 4 * a + 4; k++) begin
           for (int e = 0; e < 2; e++) begin
             arm_pending[a][b] = arm_pending[a][b] | (slot_valid[k][e] & (slot_frame[k][e][0] == b[0]));
+            urgent_pending[a][b] = urgent_pending[a][b] | (alone[k] & slot_valid[k][e] & (slot_frame[k][e][0] == b[0]));
           end
           arm_pending[a][b] = arm_pending[a][b] | (frq_valid[k] & (frq_frame[k][0] == b[0]));
+          urgent_pending[a][b] = urgent_pending[a][b] | (alone[k] & frq_valid[k] & (frq_frame[k][0] == b[0]));
         end
       end
+      steer[a] = (|urgent_pending[a]) ? urgent_pending[a] : arm_pending[a];
     end
 
     case (arm_paused)
-      2'b01: read_pending = arm_pending[0];
-      2'b10: read_pending = arm_pending[1];
-      default: read_pending = arm_pending[0] | arm_pending[1];
+      2'b01: read_pending = steer[0];
+      2'b10: read_pending = steer[1];
+      default: read_pending = steer[0] | steer[1];
     endcase
   end
 

@@ -182,6 +182,7 @@ module csu_top (
   // central side of the arms
   logic [7:0]           desc_valid;
   logic [7:0]           lane_holding;
+  logic [7:0]           lane_alone;
   logic [63:0]          desc_data;
   logic [7:0]           rsv_grant;
   logic [7:0]           spn_grant;
@@ -461,6 +462,7 @@ module csu_top (
     .frq_valid    (frq_valid),
     .frq_frame    (frq_frame),
     .frq_entry    (frq_entry),
+    .alone_next   (lane_alone),
     .read_pending (read_pending),
     .bank_ce      (bank_ce),
     .bank_we      (bank_we),
@@ -585,7 +587,8 @@ module csu_top (
     .release_valid (rel_valid),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
-    .holding       (lane_holding)
+    .holding       (lane_holding),
+    .alone_next    (lane_alone)
   );
 
   // egress and send port
@@ -784,6 +787,14 @@ module csu_top (
     .lane_spn_req     (lane_spn_req[7:4]),
     .lane_spn_flit    (lane_spn_flit[7:4])
   );
+
+  // checks
+  // a memory test may start only with no spawn between the lanes and the spawn-out buffer
+  always_ff @(posedge core_clk) begin
+    if (reset_n) begin
+      assert (!bist_allowed | ((spawn_out_count == '0) & ~(|lane_spn_req) & ~(|spn_req) & egress_idle & ~(|arm_busy)));
+    end
+  end
 
   // lanes
   csu_lane u_lane0 (
