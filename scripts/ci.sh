@@ -36,7 +36,7 @@ step top_function signoff_step build/ci/top_function.txt signoff/csu_top.toml --
 step lane_function signoff_step build/ci/lane_function.txt signoff/csu_lane.toml --only lock,design,bench --out build/ci/signoff_lane -j 8
 step lane_place make lane-gpl-ci
 step lane_early signoff_step build/ci/lane_early.txt signoff/csu_lane.toml --early build/lane/3_place_gpl.odb --out build/ci/early_lane
-step lane_views make lane-views
+step lane_views make lane-views-placed top-lane-views LANE_VIEW_SOURCE=build/lane/views_placed
 step top_synth make top-synth
 step top_early signoff_step build/ci/top_early.txt signoff/csu_top.toml --early build/top/1_synth.v --out build/ci/early_top
 step floorplan_check make check-floorplan-ci

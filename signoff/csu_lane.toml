@@ -1,10 +1,13 @@
 include = "signoff/csu_lane.limits.toml"
 design = "designs/csu_lane.json"
 
+[vars]
+lane = "build/lane"
+
 [files]
-synth = "build/lane/1_synth.v"
-odb = "build/lane/final.odb"
-gds = "build/lane/final.gds"
+synth = "$lane/1_synth.v"
+odb = "$lane/final.odb"
+gds = "$lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -39,3 +42,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["core_end_flit[48]", "core_end_flit[49]", "core_end_flit[50]", "core_end_flit[51]", "core_end_flit[52]", "core_end_flit[53]"]
+reason = "the home id field of an ended task's flit is replaced by the hash table entry, so the core's value is never read"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no asynchronous reset, clock mux or test-only logic for test mode to select; the port keeps the lane's scan ports equal to the top's"

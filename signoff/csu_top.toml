@@ -1,5 +1,7 @@
-include = "signoff/csu_top.limits.toml"
+include = ["signoff/csu_top.limits.toml", "signoff/csu_top.power.toml"]
 design = "designs/csu_top.json"
+# a top of 215,000 placed instances needs longer tool time-outs
+patience = 4
 
 [files]
 synth = "build/top/1_synth.v"
@@ -34,11 +36,12 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# the top is built from its own copy of the lane's views
 [[macro]]
 name = "csu_lane"
-lef = "build/lane/views/csu_lane.lef"
+lef = "build/top/lane_views/csu_lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/csu_lane_ss.lib", typical = "build/lane/views/csu_lane_tt.lib", fast = "build/lane/views/csu_lane_ff.lib" }
+lib = { slow = "build/top/lane_views/csu_lane_ss.lib", typical = "build/top/lane_views/csu_lane_tt.lib", fast = "build/top/lane_views/csu_lane_ff.lib" }
 
 # reset and scan ports, timed against core_clk like the network ports
 [[timing.port]]

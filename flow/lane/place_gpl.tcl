@@ -7,6 +7,7 @@ source flow/lane/scan_enable.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source flow/common/scan.tcl
 source flow/lane/stitch.tcl
 global_connect
 

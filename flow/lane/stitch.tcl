@@ -16,26 +16,6 @@ set half [expr {([llength $flops] + 1) / 2}]
 set chains [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
 
 foreach chain $chains index {0 1} {
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-  foreach flop $chain {
-    set inst [lindex $flop 0]
-    [$inst findITerm SI] connect $previous
-    set pin [$inst findITerm QN]
-    set previous [$pin getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block [$inst getName]_scan]
-      $pin connect $previous
-    }
-  }
-
-  # the port was tied low in synthesis
-  set port [$block findBTerm "scan_out\[$index\]"]
-  set tied [$port getNet]
-  $port disconnect
-  $port connect $previous
-  if {[$tied getITermCount] == 1} {
-    odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
-    odb::dbNet_destroy $tied
-  }
+  scan_stitch_chain $block $index [lmap flop $chain {lindex $flop 0}]
   puts "scan chain $index: [llength $chain] flops"
 }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/3_4_route_global.odb
+read_db [setting ROUTE_DATABASE $build/5_1_route_global.odb]
 set block [ord::get_db_block]
 set grid [$block getGCellGrid]
 set columns [llength [$grid getGridX]]
@@ -9,6 +9,7 @@ set layers {}
 foreach name {M2 M3 M4 M5 M6 M7} { lappend layers [[ord::get_db_tech] findLayer $name] }
 
 # one pixel a gcell, coloured by the fuller direction: grey below 70%, green to 90%, yellow to 100%, red above
+# the router counts an obstructed layer as exactly full, so such layers are left out of the ratio
 set colours {{40 40 40} {0 160 0} {230 200 0} {220 0 0}}
 set pixels [dict create]
 for {set y 0} {$y < $rows} {incr y} {
@@ -16,9 +17,12 @@ for {set y 0} {$y < $rows} {incr y} {
     set usage {0 0}
     set capacity {0 0}
     foreach layer $layers {
+      set used [$grid getUsage $layer $x $y]
+      set available [$grid getCapacity $layer $x $y]
+      if {$used == $available} { continue }
       set index [expr {[$layer getDirection] eq "HORIZONTAL" ? 0 : 1}]
-      lset usage $index [expr {[lindex $usage $index] + [$grid getUsage $layer $x $y]}]
-      lset capacity $index [expr {[lindex $capacity $index] + [$grid getCapacity $layer $x $y]}]
+      lset usage $index [expr {[lindex $usage $index] + $used}]
+      lset capacity $index [expr {[lindex $capacity $index] + $available}]
     }
     set ratio 0.0
     foreach used $usage available $capacity {

@@ -129,8 +129,7 @@ set queue_space 4.0
 place_fixed $queue [expr {$notch_x0 + ($middle_width - $queue_width) / 2}] \
   [expr {$store_y - $queue_space - $queue_height}] R0
 
-# rows around blocks and well taps
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+# well taps, rows cut back around blocks
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 

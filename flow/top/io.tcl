@@ -71,10 +71,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# network ports on the notch floor, receive west and send east of its centre
-set centre [expr {($notch_x0 + $notch_x1) / 2}]
-place_row [ports rx_*] M5 $notch_y -1 [expr {$notch_x0 + 2}] [expr {$centre - 1}]
-place_row [ports tx_*] M5 $notch_y -1 [expr {$centre + 1}] [expr {$notch_x1 - 2}]
+# network ports on the notch floor, receive west and send east of its center
+set center [expr {($notch_x0 + $notch_x1) / 2}]
+place_row [ports rx_*] M5 $notch_y -1 [expr {$notch_x0 + 2}] [expr {$center - 1}]
+place_row [ports tx_*] M5 $notch_y -1 [expr {$center + 1}] [expr {$notch_x1 - 2}]
 
 # ring on the north edge of the west arm, scan on the north edge of the east arm
 place_row [ports ring_*] M7 $die_height -1 $edge [expr {$notch_x0 - 1}]

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $build/2_1_floorplan.odb
-set block [ord::get_db_block]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

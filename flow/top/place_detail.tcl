@@ -25,8 +25,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr cells
   if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
-set channel [open $report a]
-puts $channel [format "SLVT share %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-close $channel
+set handle [open $report a]
+puts $handle [format "SLVT share %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $handle
 
 write_db $build/3_3_place_dp.odb

@@ -10,22 +10,28 @@ set sdc_files [setting TOP_SDC {constraints/csu_top/func.sdc constraints/csu_top
 set_thread_count [setting NUM_THREADS 4]
 
 # views
-set lane_lef [setting LANE_LEF build/lane/views/csu_lane.lef]
-set lane_lib [setting LANE_LIB build/lane/views/csu_lane_ss.lib]
+set lane_lef [setting LANE_LEF $build/lane_views/csu_lane.lef]
+set lane_lib [setting LANE_LIB $build/lane_views/csu_lane_ss.lib]
+set lane_fast_lib [setting LANE_FAST_LIB $build/lane_views/csu_lane_ff.lib]
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
 set macro_masters {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64}
 set macro_lefs [lmap master $macro_masters { string cat $platform/lef/ $master .lef }]
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  lappend slow_libs \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+proc corner_libs {corner lane} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    lappend libs \
+      $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  lappend libs {*}[lmap master $::macro_masters { string cat $::platform/lib/NLDM/ $master .lib }] $lane
+  return $libs
 }
-lappend slow_libs {*}[lmap master $macro_masters { string cat $platform/lib/NLDM/ $master .lib }] $lane_lib
+set slow_libs [corner_libs SS $lane_lib]
+set fast_libs [corner_libs FF $lane_fast_lib]
 
 # figures shared by the floorplan, grid and pin stages
 set edge 2.16
@@ -33,16 +39,30 @@ set lane_gap 10.0
 set halo_x 1.08
 set halo_y 0.54
 set top_signal_layer M7
+set hold_margin 10
+set lane_clock_lead 20.0
+set routing_adjustment 0.15
 
-proc load_design {database} {
+proc load_design {database {corners slow}} {
   read_db $database
   source $::platform/liberty_suppressions.tcl
-  foreach lib $::slow_libs { read_liberty $lib }
-  foreach file $::sdc_files { read_sdc $file }
+  if {$corners eq "slow"} {
+    foreach lib $::slow_libs { read_liberty $lib }
+  } else {
+    define_corners slow fast
+    foreach lib $::slow_libs { read_liberty -corner slow $lib }
+    foreach lib $::fast_libs { read_liberty -corner fast $lib }
+  }
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
   set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
   set_routing_layers -signal M2-$::top_signal_layer -clock M4-$::top_signal_layer
+
+  # port budgets follow the built tree, so its latencies are estimated before the constraints are read
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  foreach file $::sdc_files { read_sdc $file }
 }

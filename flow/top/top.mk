@@ -1,16 +1,31 @@
 TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
 TOP_SDC ?= constraints/csu_top/func.sdc constraints/csu_top/drive.sdc constraints/csu_top/ports.sdc
-LANE_LEF ?= $(LANE_DIR)/views/csu_lane.lef
-LANE_LIB ?= $(LANE_DIR)/views/csu_lane_ss.lib
-export TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB
+# a snapshot of the lane's views, so that a top run doesn't change under a lane rebuild
+LANE_VIEWS ?= $(TOP_DIR)/lane_views
+LANE_LEF ?= $(LANE_VIEWS)/csu_lane.lef
+LANE_LIB ?= $(LANE_VIEWS)/csu_lane_ss.lib
+LANE_FAST_LIB ?= $(LANE_VIEWS)/csu_lane_ff.lib
+export TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB LANE_FAST_LIB
 
 TOP_OPENROAD = mkdir -p $(TOP_DIR)/logs && $(OPENROAD) -log $(TOP_DIR)/logs/$(basename $(notdir $@)).log
 
-.PHONY: top-floorplan top-place top-route-global top-congestion
-top-floorplan: $(TOP_DIR)/2_3_io.odb $(TOP_DIR)/power_sources.toml
+.PHONY: top-lane-views top-floorplan top-place top-cts top-route-global top-congestion top-route top-final top-gds top-picture
+top-floorplan: $(TOP_DIR)/2_4_scan.odb $(TOP_DIR)/power_sources.toml
 top-place: $(TOP_DIR)/3_3_place_dp.odb
-top-route-global: $(TOP_DIR)/3_4_route_global.odb $(TOP_DIR)/reports/tracks.rpt
+top-cts: $(TOP_DIR)/4_2_cts_repair.odb
+top-route-global: $(TOP_DIR)/5_1_route_global.odb $(TOP_DIR)/reports/tracks.rpt
 top-congestion: $(TOP_DIR)/reports/congestion.png
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+top-picture: $(TOP_DIR)/reports/top.png
+
+# copied on request only, so that a lane rebuild never changes a top run under way
+LANE_VIEW_SOURCE ?= $(LANE_DIR)/views
+
+top-lane-views:
+	mkdir -p $(LANE_VIEWS)
+	cp $(addprefix $(LANE_VIEW_SOURCE)/,csu_lane.lef csu_lane_ss.lib csu_lane_tt.lib csu_lane_ff.lib) $(LANE_VIEWS)/
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB) flow/top/floorplan.tcl flow/top/settings.tcl
 	$(TOP_OPENROAD) flow/top/floorplan.tcl
@@ -24,7 +39,10 @@ $(TOP_DIR)/power_sources.toml $(TOP_DIR)/bumps.tsv &: $(TOP_DIR)/2_2_pdn.odb flo
 $(TOP_DIR)/2_3_io.odb: $(TOP_DIR)/2_2_pdn.odb flow/top/io.tcl
 	$(TOP_OPENROAD) flow/top/io.tcl
 
-$(TOP_DIR)/3_1_place_gpl.odb: $(TOP_DIR)/2_3_io.odb flow/top/place_global.tcl $(TOP_SDC)
+$(TOP_DIR)/2_4_scan.odb: $(TOP_DIR)/2_3_io.odb flow/top/scan.tcl flow/common/scan.tcl
+	$(TOP_OPENROAD) flow/top/scan.tcl
+
+$(TOP_DIR)/3_1_place_gpl.odb: $(TOP_DIR)/2_4_scan.odb flow/top/place_global.tcl flow/top/stitch.tcl $(TOP_SDC)
 	$(TOP_OPENROAD) flow/top/place_global.tcl
 
 $(TOP_DIR)/3_2_place_repair.odb: $(TOP_DIR)/3_1_place_gpl.odb flow/top/place_repair.tcl
@@ -33,11 +51,37 @@ $(TOP_DIR)/3_2_place_repair.odb: $(TOP_DIR)/3_1_place_gpl.odb flow/top/place_rep
 $(TOP_DIR)/3_3_place_dp.odb: $(TOP_DIR)/3_2_place_repair.odb flow/top/place_detail.tcl
 	$(TOP_OPENROAD) flow/top/place_detail.tcl
 
-$(TOP_DIR)/3_4_route_global.odb: $(TOP_DIR)/3_3_place_dp.odb flow/top/route_global.tcl
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_3_place_dp.odb flow/top/cts.tcl flow/top/stitch.tcl flow/common/scan.tcl
+	$(TOP_OPENROAD) flow/top/cts.tcl
+
+$(TOP_DIR)/4_2_cts_repair.odb: $(TOP_DIR)/4_1_cts.odb flow/top/cts_repair.tcl flow/top/clock_balance.tcl
+	$(TOP_OPENROAD) flow/top/cts_repair.tcl
+
+$(TOP_DIR)/5_1_route_global.odb: $(TOP_DIR)/4_2_cts_repair.odb flow/top/route_global.tcl
 	$(TOP_OPENROAD) flow/top/route_global.tcl
 
-$(TOP_DIR)/reports/tracks.rpt: $(TOP_DIR)/3_4_route_global.odb flow/top/tracks.tcl
+$(TOP_DIR)/reports/tracks.rpt: $(TOP_DIR)/5_1_route_global.odb flow/top/tracks.tcl
 	$(TOP_OPENROAD) flow/top/tracks.tcl
 
-$(TOP_DIR)/reports/congestion.png: $(TOP_DIR)/3_4_route_global.odb flow/top/congestion.tcl
-	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/congestion.tcl
+$(TOP_DIR)/reports/congestion.png: $(TOP_DIR)/5_1_route_global.odb flow/top/congestion.tcl
+	$(TOP_OPENROAD) flow/top/congestion.tcl
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_route_global.odb flow/top/route_detail.tcl
+	$(TOP_OPENROAD) flow/top/route_detail.tcl
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/5_2_route.odb flow/top/finish.tcl
+	$(TOP_OPENROAD) flow/top/finish.tcl
+
+# the lanes are merged from their own stream once it exists
+LANE_GDS ?= $(LANE_DIR)/final.gds
+export LANE_GDS
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/top/gds.py $(wildcard $(LANE_GDS))
+	$(PYTHON_EXE) flow/top/gds.py > $(TOP_DIR)/logs/gds.log 2>&1
+
+$(TOP_DIR)/reports/top.png: $(TOP_DIR)/final.gds flow/top/picture.py
+	$(PYTHON_EXE) flow/top/picture.py
+
+# the bump feed points that sign-off reads, committed beside its configuration
+signoff/csu_top.power.toml: $(TOP_DIR)/power_sources.toml
+	cp $< $@

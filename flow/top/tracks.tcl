@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db [setting TRACKS_DATABASE $build/3_4_route_global.odb]
+read_db [setting ROUTE_DATABASE $build/5_1_route_global.odb]
 set block [ord::get_db_block]
 set notch [[lindex [$block getObstructions] 0] getBBox]
 

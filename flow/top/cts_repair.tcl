@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+source flow/top/clock_balance.tcl
+
+set ::clock_tree_built 1
+load_design $build/4_1_cts.odb both
+estimate_parasitics -placement
+balance_lanes $lane_clock_lead
+
+# scan_en is left free here, with a whole period for its tree, so that shift paths get hold repair
+# it is static in every mode of sign-off, so its own hold at the SE pins needs no buffers
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+# hold buffers between the die edge and the lanes find rows only in the gaps, up to 40 um away
+detailed_placement -max_displacement {60 40}
+check_placement -verbose
+
+estimate_parasitics -placement
+set report $build/reports/cts_repair.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+write_db $build/4_2_cts_repair.odb

@@ -1,0 +1,55 @@
+import os
+import sys
+
+import pya
+
+platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+build = os.environ.get("TOP_DIR", "build/top")
+lane_lef = os.environ.get("LANE_LEF", os.path.join(build, "lane_views", "csu_lane.lef"))
+lane_gds = os.environ.get("LANE_GDS", "build/lane/final.gds")
+design = "csu_top"
+
+# LEF paths are made absolute, since klayout takes relative ones from the DEF's folder
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
+lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64")]
+lefs.append(lane_lef)
+
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
+
+layout = pya.Layout()
+layout.read(os.path.join(build, "final.def"), options)
+top_index = layout.cell(design).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+streams = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in ("L", "R", "SL")]
+allowed_empty = ("fakeram", "fakeregfile")
+if os.path.exists(lane_gds):
+    streams.append(lane_gds)
+else:
+    print("note: %s does not exist, so the lanes stay empty" % lane_gds)
+    allowed_empty += ("csu_lane",)
+for stream in streams:
+    layout.read(stream)
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+# the fake memories have no layout
+empty = []
+for cell in merged.each_cell():
+    if cell.cell_index() != top.cell_index() and cell.is_empty() and not cell.name.startswith(allowed_empty):
+        empty.append(cell.name)
+if empty:
+    print("error: cells without layout: %s" % " ".join(sorted(empty)[:20]))
+    sys.exit(1)
+
+merged.write(os.path.join(build, "final.gds"))
+print("wrote %s with %d cells" % (os.path.join(build, "final.gds"), merged.cells()))
