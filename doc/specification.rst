@@ -44,7 +44,8 @@ Every depth stays far below the estimate (run lane-synth-1). The estimate
 assumed an enable multiplexer in front of every data flip-flop, but 42 clock
 gates load the queue entries, the staging entries and the flit registers, so
 about 4,600 data flip-flops need no multiplexer. No logic was added to reach a
-size.
+size. With the two-beat lane boundary the lane synthesizes to 14,822 cells and
+5,553 flip-flops at depth 28 (run lane-route-1).
 
 Library cells are reached only through wrappers: ``csu_sram_frame``,
 ``csu_sram_rf64`` and ``csu_sram_rf128`` for the macros, ``csu_clock_gate``

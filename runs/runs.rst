@@ -2,19 +2,29 @@ Runs
 ====
 
 Every figure in the documents names one of these runs. Timing is at SS with
-5% derates and 30 ps uncertainty, with ideal clocks before a clock tree.
+5% derates and 30 ps uncertainty, with ideal clocks before a clock tree and
+extracted parasitics after routing. Hold is at FF.
 
-============== ============== ============ ========= ========= ======= ========= ========== ===================
-Run            Level          Stage        WNS (ps)  TNS (ps)  Hold    Overflow  DRC count  Area
-============== ============== ============ ========= ========= ======= ========= ========== ===================
-lane-synth-1   lane           synthesis    --        --        --      --        --         2,560 um2, 14,988
-lane-place-1   lane           placement    +109.7    0         not run --        not run    3,183 um2, 54%
-top-place-1    top            placement    +27.3     0         not run --        not run    28,431 cells
-top-place-1    top            global route -105.4    -1,160.6  not run 63,865    not run
-bench-1        top with lanes RTL bench    --        --        --      --        --         --
-mutants-1      top with lanes mutants      --        --        --      --        --         24 of 30 caught
-mutants-2      top with lanes mutants      --        --        --      --        --         28 of 30 caught
-============== ============== ============ ========= ========= ======= ========= ========== ===================
+============== ============== ============== ========= ========== ========= ========= ========== =====================
+Run            Level          Stage          WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC count  Area
+============== ============== ============== ========= ========== ========= ========= ========== =====================
+lane-synth-1   lane           synthesis      --        --         --        --        --         2,560 um2, 14,988
+lane-place-1   lane           placement      +109.7    0          not run   --        not run    3,183 um2, 54%
+top-place-1    top            placement      +27.3     0          not run   --        not run    28,431 cells
+top-place-1    top            global route   -105.4    -1,160.6   not run   63,865    not run
+lane-route-1   lane           GDS, views     +31.2     0          +1.9      0         0 (router) 3,593 um2, 61%
+top-cts-1      top            clock tree     -129      --         -38       1,592     not run    28,515 cells placed
+top-place-2    top            placement      +1.9      0          not run   --        not run    28,761 cells
+top-place-2    top            global route   see record --        --        398       not run
+bench-1        top with lanes RTL bench      --        --         --        --        --         --
+bench-2        top with lanes RTL bench      --        --         --        --        --         99.8% lines covered
+mutants-1      top with lanes mutants        --        --         --        --        --         24 of 30 caught
+mutants-2      top with lanes mutants        --        --         --        --        --         28 of 30 caught
+checks-1       both           own checks     -6.9 flat --         -14.7     --        --         IR top 3.03%
+============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
-mutants-2 (in ``mutants-1.rst``).
+mutants-2 (in ``mutants-1.rst``), lane-route-1, top-cts-1, top-place-2,
+bench-2 (with its coverage and mutants), checks-1. The top-cts-1 figures are
+after an unfinished repair; top-place-2's slack after global route is
+explained in its record.

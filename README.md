@@ -8,54 +8,66 @@ and sent back to the router. The block is hardened in ASAP7 at 900 MHz as one
 top level, `csu_top`, that holds eight copies of the lane partition
 `csu_lane` and 13 SRAM macros.
 
-![Congestion map of the top after placement and global route (run top-place-1)](runs/top-place-1.png)
+![The routed lane, metal layers (run lane-route-1)](runs/lane-route-1.png)
 
-The design is not signed off. Both levels are placed; no level has a clock
-tree, routing or GDS yet.
+The design is not signed off. The lane is routed to GDS with its hand-off
+views; the top is placed and has a first clock tree, but is not routed.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, made on the sources of
-the commit that last changed this table. Run
-records are in `runs/`, with the run table in `runs/runs.rst`.
+commit 1b0afe9 or, where a run record says so, an earlier one. Run records
+are in `runs/`, with the run table in `runs/runs.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-1 (`+test=workload`) |
-| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-1 (`+test=workload`) |
-| spawn to dispatch, idle block | at most 14 cycles | 13 | bench-1 (`+test=idle_latency`) |
-| release to receive credit, block full | at most 6 cycles | 6 | bench-1 (`+test=credit_return`) |
-| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-1 (`+test=bist`) |
-| lane cells | at most 50,000 | 14,988 synthesized, 16,309 placed | lane-synth-1, lane-place-1 |
-| top cells of its own | at most 30,000 | 28,431 placed (taps aside) | top-place-1 |
-| lane placed setup slack at SS | within 56 ps of zero | +109.7 ps | lane-place-1 |
-| top placed setup slack at SS | within 56 ps of zero | +27.3 ps (-105.4 ps at global route) | top-place-1 |
-| SLVT share, lane | at most 28% | 6.2% placed | lane-place-1 |
-| SLVT share, top | at most 28% | 4.4% placed | top-place-1 |
-| lane utilization | 58% final | 54% placed, 58% sizing | lane-place-1 |
-| top global route overflow | none | 63,865, under the notch floor and over lanes 1 and 5 | top-place-1 |
-| mutants caught, all modules | 26 of 30 | 28 of 30 | mutants-2 |
-| mutants caught, control logic | 14 of 20 | 18 of 20 | mutants-2 |
-| static IR drop per rail at 1.25 x peak | at most 3% | not run | |
+| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-2 (`+test=workload`) |
+| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-2 (`+test=workload`) |
+| spawn to dispatch, idle lane | at most 14 cycles | 14 (one lane busy); 15 in 4 of 48 phases with a busy lane reading ahead in the same arm | bench-2 |
+| release to receive credit, block full | at most 6 cycles | 6 | bench-2 (`+test=credit_return`) |
+| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-2 (`+test=bist`) |
+| lane cells | at most 50,000 | 14,822 synthesized, 19,672 routed | lane-route-1 |
+| top cells of its own (synthesized) | at most 45,000 (1.5 x 30,000) | 26,470 synthesized, 28,761 placed | top-place-2 |
+| lane setup slack at SS | 0 or more | +31.2 ps routed | lane-route-1 |
+| lane hold slack at FF | 0 or more | +1.9 ps routed | lane-route-1 |
+| top placed setup slack at SS | within 56 ps of zero | +1.9 ps | top-place-2 |
+| top setup and hold after the clock tree | 0 or more | -129 ps and -38 ps, repair unfinished | top-cts-1 |
+| SLVT share, lane | at most 28% | 4.9% routed | lane-route-1 |
+| SLVT share, top | at most 28% | 5.3% placed | top-place-2 |
+| lane utilization | 58% final | 61% routed | lane-route-1 |
+| top global route overflow | none | 398 at placement, east channel mouth | top-place-2 |
+| line and branch coverage | 90% each | 99.8% and 99.7% | bench-2 |
+| mutants caught, all modules | 26 of 30 | 28 of 30 | bench-2 |
+| mutants caught, control logic | 14 of 20 | 18 of 20 | bench-2 |
+| lane mutants through the top's bench | 26 of 30 and 14 of 20 | 14 of 30 and 12 of 20 | lane-route-1 |
+| static IR drop per rail at 1.25 x peak | 3% (0.75% lane, 2.25% top) | lane 0.21%, top 3.03% on placed data | checks-1 |
 | BIST on the final netlist | passes | not run | |
-| sign-off (`signoff run`) at both levels | SIGNOFF PASS | not run whole | |
+| sign-off (`signoff run`) at both levels | SIGNOFF PASS | lane run stopped after 15 checks passed; top not run | lane-route-1 |
 
 ## What is closed and what is open
 
-Closed: specification, interface and design review; reference model; RTL of
-every unit at full size; self-checking testbench with twelve runs; constraints
-for the four modes at both levels; the flow through placement at both levels
-and global route at the top; CI.
+Closed: specification, interface and design review, with the review of the
+two-beat lane buses; reference model; RTL of every unit at full size;
+self-checking testbench with twelve runs; constraints for the four modes at
+both levels; both levels placed at full size with scan flops; the lane
+through clock tree, routing, GDS and views; the top's scan chains; the
+project's own checks (scan shift through every chain, four-state reset,
+flat timing, IR maps, level figures), each seen to fail on a bad input; CI.
 
-Open, each listed in `signoff/pending` where sign-off sees it:
-- the top's global route overflows (63,865) in the middle column under the
-  notch floor and over lanes 1 and 5, and routes cross the notch;
-- the four zero bits of each dispatch word (`core<k>_dsp_data[319:316]`) are
-  tied low in the lane, so they are unconstrained outputs at the top;
-- the top's own flops are not yet swapped to scan flops (the lane's are, in
-  two stitched chains);
-- clock trees, routing, GDS, views from the routed lane, IR drop, scan shift
-  simulation, gate-level BIST and a whole `signoff run` at both levels.
+Open (misses that sign-off or the own checks measured stand in
+`signoff/pending` with their figures):
+- the top's clock tree and repair (skew, 17,182 hold buffers, the lane 0 to
+  3 scan inputs), then routing, GDS and a whole `signoff run` of the top;
+- the top's global route overflow (398 at placement, at the mouth of the east
+  channel);
+- the top's IR drop (3.03% at 1.25 times power on placed data, budget 2.25%);
+- flat timing across a lane edge (-6.9 ps on placed data), because the lane's
+  output constraints assume 3 fF where the top wire adds up to 8.7 fF;
+- lane mutants caught through the top's bench (14 of 30);
+- the idle path with a busy lane reading ahead in the same arm (15 cycles in
+  4 of 48 phases), and a bench run with spawn bursts;
+- a whole `signoff run` of the lane, DRC with the kit's deck, BIST on the
+  final netlist, and RTL freeze.
 
 ## Building and testing
 
@@ -65,18 +77,23 @@ of OpenROAD-flow-scripts under `/opt/orfs/flow/platforms/asap7`, and the
 sign-off command `signoff`, which is the project's sign-off.
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs:
+- `signoff lock`, and the reference model (`python3 model/csu_model.py`);
 - `signoff run` with `lock,design,bench,mutants` on the top and
   `lock,design,bench` on the lane;
-- the reference model (`python3 model/csu_model.py`);
 - the lane through global placement (`make lane-gpl-ci`), which fails on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply;
-- `signoff run --early` on the placed lane and on the synthesized top;
+- `signoff run --early` on the placed lane and on the synthesized top, the
+  latter with placement-stage lane views (`make lane-views-placed`);
 - the floorplan and scan check of the placed lane (`make check-floorplan-ci`),
   which is also run on a lane with one pin moved and must fail there.
 
-Other targets: `make lane-synth`, `make lane-place`, `make lane-views`,
-`make top-synth`, `make top-place`, `make top-route-global`. Results go to
+Other targets: `make lane-synth`, `lane-place`, `lane-cts`, `lane-route`,
+`lane-final`, `lane-gds`, `lane-views` (hand-off views from the routed lane),
+`top-synth`, `top-place`, `top-cts`, `top-route-global`, `top-route`,
+`top-gds`; the own checks `checks-function` (scan shift, four-state reset)
+and `layout-checks` (flat timing, IR maps, level figures), with their bad
+inputs in `checks-function-bad` and `layout-bad-inputs`. Results go to
 `build/`.
 
 ## Layout of the repository
