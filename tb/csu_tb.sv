@@ -206,6 +206,14 @@ module csu_tb;
     end
   end
 
+  // the design's own assertions hold only once the power-up reset has reached every register,
+  // and netlist runs start from random or all-ones register values
+  initial begin
+    $assertoff;
+    @(posedge core_rst_n);
+    $asserton;
+  end
+
   // ring_clk runs at 8 ns with a phase unrelated to core_clk
   initial begin
     #(0.37);
