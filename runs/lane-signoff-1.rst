@@ -1,0 +1,33 @@
+lane-signoff-1: first whole sign-off run of the lane
+===================================================
+
+``signoff run signoff/csu_lane.toml -j 4`` ran whole on the routed lane of
+lane-route-1, with the sources of commit 3cead82, in 32 minutes.
+
+============ ====== ==========================================================
+Check        Result Figure or cause
+============ ====== ==========================================================
+slack        pass   45 of 45 items, every mode and corner; +31.2 ps setup at
+                    SS, +1.9 ps hold at FF
+clocks       pass   skew 47 ps, latency 253 ps, port skew 25 ps
+ir           pass   0.23% (1.64 mV) against 0.6%, fed over the M6 pins
+power        pass   3.76 mW at TT in the workload
+drc          pass   0 violations on 36 of 64 windows; 15,460 markers in 12
+                    rules that stock blocks break too are not judged
+lvs, equiv,  pass
+rtl, routing
+gatesim      fail   the arm channel's one-hot assertion fired on the random
+                    and all-ones start values before reset reached it
+mutants      open   17 of 30 and 13 of 20 lane mutants caught through the
+                    top's bench (bars 26 and 14)
+record       fail   ``runs/signoff.csv`` had no row for the lane yet
+============ ====== ==========================================================
+
+The other checks (lock, placement, size, structure, design, grid, crossings,
+coverage, bench, electrical, parasitics, corners, exceptions, constrained,
+sdc) passed. The bench now turns the design's assertions on only once the
+power-up reset has risen, and ``signoff run --only gatesim`` then passed both
+items (synthesized and final netlists, three random starts and all ones).
+The mutant survivors include the lane configuration's reset of the running
+allowance; the lane needs bench stimulus that observes its reset values,
+queue order ties, reserve counters and the hash table copy.

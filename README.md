@@ -15,8 +15,9 @@ views; the top is placed and has a first clock tree, but is not routed.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made on the sources of
-commit 1b0afe9 or, where a run record says so, an earlier one. Run records
+Figures come from the runs named in the last column. Each run record names
+the commit whose sources it used; the RTL is that of commit 1b0afe9 unless
+the record says otherwise. Run records
 are in `runs/`, with the run table in `runs/runs.rst`.
 
 | Target | Required | Measured | Run |
@@ -39,10 +40,10 @@ are in `runs/`, with the run table in `runs/runs.rst`.
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-2 |
 | mutants caught, all modules | 26 of 30 | 28 of 30 | bench-2 |
 | mutants caught, control logic | 14 of 20 | 18 of 20 | bench-2 |
-| lane mutants through the top's bench | 26 of 30 and 14 of 20 | 14 of 30 and 12 of 20 | lane-route-1 |
+| lane mutants through the top's bench | 26 of 30 and 14 of 20 | 17 of 30 and 13 of 20 | lane-signoff-1 |
 | static IR drop per rail at 1.25 x peak | 3% (0.75% lane, 2.25% top) | lane 0.21%, top 3.03% on placed data | checks-1 |
 | BIST on the final netlist | passes | not run | |
-| sign-off (`signoff run`) at both levels | SIGNOFF PASS | lane run stopped after 15 checks passed; top not run | lane-route-1 |
+| sign-off (`signoff run`) at both levels | SIGNOFF PASS | lane: 24 checks pass (timing at every corner, DRC, LVS, IR 0.23%), mutants open, gate simulation fixed after the run; top not run | lane-signoff-1 |
 
 ## What is closed and what is open
 
@@ -63,11 +64,11 @@ Open (misses that sign-off or the own checks measured stand in
 - the top's IR drop (3.03% at 1.25 times power on placed data, budget 2.25%);
 - flat timing across a lane edge (-6.9 ps on placed data), because the lane's
   output constraints assume 3 fF where the top wire adds up to 8.7 fF;
-- lane mutants caught through the top's bench (14 of 30);
+- lane mutants caught through the top's bench (17 of 30 and 13 of 20);
 - the idle path with a busy lane reading ahead in the same arm (15 cycles in
   4 of 48 phases), and a bench run with spawn bursts;
-- a whole `signoff run` of the lane, DRC with the kit's deck, BIST on the
-  final netlist, and RTL freeze.
+- a whole `signoff run` of the lane that passes, BIST on the top's final
+  netlist, and RTL freeze.
 
 ## Building and testing
 
