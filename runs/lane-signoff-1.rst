@@ -31,3 +31,9 @@ items (synthesized and final netlists, three random starts and all ones).
 The mutant survivors include the lane configuration's reset of the running
 allowance; the lane needs bench stimulus that observes its reset values,
 queue order ties, reserve counters and the hash table copy.
+
+lane-signoff-2 repeated the whole run with ``--record`` on the sources of
+commit da0113b (the bench with assertions held off until the power-up reset
+has risen) in 29 minutes. Verdict SIGNOFF OPEN: 25 checks pass, gate
+simulation among them, and only mutants stay open (17 of 30 and 13 of 20, as
+listed in ``signoff/pending``). Its figures are in ``runs/signoff.csv``.

@@ -21,11 +21,12 @@ bench-2        top with lanes RTL bench      --        --         --        --  
 mutants-1      top with lanes mutants        --        --         --        --        --         24 of 30 caught
 mutants-2      top with lanes mutants        --        --         --        --        --         28 of 30 caught
 lane-signoff-1 lane           sign-off       +31.2     0          +1.9      --        0          3,564 um2 cells
+lane-signoff-2 lane           sign-off       +31.2     0          +1.9      --        0          SIGNOFF OPEN (mutants)
 checks-1       both           own checks     -6.9 flat --         -14.7     --        --         IR top 3.03%
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
 mutants-2 (in ``mutants-1.rst``), lane-route-1, top-cts-1, top-place-2,
-bench-2 (with its coverage and mutants), checks-1, lane-signoff-1. The top-cts-1 figures are
+bench-2 (with its coverage and mutants), checks-1, lane-signoff-1 and lane-signoff-2 (in ``lane-signoff-1.rst``). The top-cts-1 figures are
 after an unfinished repair; top-place-2's slack after global route is
 explained in its record.

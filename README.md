@@ -40,10 +40,10 @@ are in `runs/`, with the run table in `runs/runs.rst`.
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-2 |
 | mutants caught, all modules | 26 of 30 | 28 of 30 | bench-2 |
 | mutants caught, control logic | 14 of 20 | 18 of 20 | bench-2 |
-| lane mutants through the top's bench | 26 of 30 and 14 of 20 | 17 of 30 and 13 of 20 | lane-signoff-1 |
+| lane mutants through the top's bench | 26 of 30 and 14 of 20 | 17 of 30 and 13 of 20 | lane-signoff-2 |
 | static IR drop per rail at 1.25 x peak | 3% (0.75% lane, 2.25% top) | lane 0.21%, top 3.03% on placed data | checks-1 |
 | BIST on the final netlist | passes | not run | |
-| sign-off (`signoff run`) at both levels | SIGNOFF PASS | lane: 24 checks pass (timing at every corner, DRC, LVS, IR 0.23%), mutants open, gate simulation fixed after the run; top not run | lane-signoff-1 |
+| sign-off (`signoff run`) at both levels | SIGNOFF PASS | lane: SIGNOFF OPEN, 25 checks pass (timing at every corner, DRC, LVS, gate simulation, IR 0.23%), mutants open; top not run | lane-signoff-2 |
 
 ## What is closed and what is open
 
