@@ -102,8 +102,8 @@ level-figures:
 BAD_DIR := $(LAYOUT_DIR)/bad
 BAD_LANE_ODB ?= $(PLACED_LANE_ODB)
 BAD_TOP_ODB ?= $(PLACED_TOP_ODB)
-.PHONY: bad-floorplan-lane-moved bad-flat-spef-boundary bad-ir-lane-feed-cut bad-ir-feed-moved
-layout-bad-inputs: bad-floorplan-lane-moved bad-flat-spef-boundary bad-ir-lane-feed-cut bad-ir-feed-moved
+.PHONY: bad-floorplan-lane-moved bad-flat-spef-boundary bad-flat-stitch-none bad-ir-lane-feed-cut bad-ir-feed-moved
+layout-bad-inputs: bad-floorplan-lane-moved bad-flat-spef-boundary bad-flat-stitch-none bad-ir-lane-feed-cut bad-ir-feed-moved
 
 bad-floorplan-lane-moved:
 	mkdir -p $(BAD_DIR)
@@ -119,6 +119,13 @@ bad-flat-spef-boundary: layout-placed-views
 	  TOP_NETLIST=$(PLACED_DIR)/csu_top.v TOP_SPEF=$(BAD_DIR)/top_boundary.spef REPORT=$(BAD_DIR)/flat_boundary.rpt \
 	  $(LAYOUT_STA) scripts/flat_timing.tcl > $(BAD_DIR)/flat_boundary.log
 	grep "FAIL setup into_lane" $(BAD_DIR)/flat_boundary.rpt
+
+# a top extraction that reaches no lane port (the lane's own, in its place) leaves nothing to stitch
+bad-flat-stitch-none: layout-placed-views
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/stitch_spef.py $(PLACED_DIR)/csu_lane.spef $(PLACED_DIR)/csu_lane.spef $(BAD_DIR)/stitch_none.spef \
+	  > $(BAD_DIR)/stitch_none.log 2>&1
+	grep "stitch_spef: no top net reaches a lane port" $(BAD_DIR)/stitch_none.log
 
 bad-ir-lane-feed-cut: $(ACTIVITY_DIR)/workload.tsv
 	mkdir -p $(BAD_DIR)

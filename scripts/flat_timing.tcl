@@ -113,7 +113,15 @@ proc region {pin} {
   return top
 }
 
+# a path from or to a port of the level; the design has no "/" in a port name
+proc is_port {pin} {
+  return [expr {[string first "/" [get_full_name $pin]] < 0}]
+}
+
 proc path_class {start end} {
+  if {$start eq "port" || $end eq "port"} {
+    return ports
+  }
   if {$start eq "top" && $end eq "top"} {
     return top
   }
@@ -129,7 +137,11 @@ proc path_class {start end} {
   return lane_to_lane
 }
 
-set classes {top lane into_lane out_of_lane lane_to_lane}
+set classes {top lane into_lane out_of_lane lane_to_lane ports}
+# port budgets are set against the register nearest the clock's mean arrival, taken over every
+# register that the netlist holds; flat, the lanes' registers count too, so the reference differs
+# from the one that each level is timed against, and port paths are reported but judged only there
+set judged_classes [expr {$level eq "flat" ? {top lane into_lane out_of_lane lane_to_lane} : $classes}]
 set figures {}
 foreach side {max min} {
   foreach class $classes {
@@ -145,7 +157,10 @@ foreach side {max min} {
     if {![string is double -strict $slack]} {
       continue
     }
-    set class [path_class [region [get_property $end startpoint]] [region [get_property $end endpoint]]]
+    set start [get_property $end startpoint]
+    set stop [get_property $end endpoint]
+    set class [path_class [expr {[is_port $start] ? "port" : [region $start]}] \
+      [expr {[is_port $stop] ? "port" : [region $stop]}]]
     set entry [dict get $figures $side $class]
     dict incr entry endpoints
     if {[dict get $entry worst] eq "" || $slack < [dict get $entry worst]} {
@@ -175,7 +190,7 @@ foreach side {max min} {
 }
 set failures {}
 foreach side {max min} {
-  foreach class $classes {
+  foreach class $judged_classes {
     set worst [dict get $figures $side $class worst]
     if {$worst ne "" && $worst < 0} {
       lappend failures [format "FAIL %s %s: worst slack %.1f ps" [expr {$side eq "max" ? "setup" : "hold"}] $class $worst]
@@ -187,6 +202,9 @@ if {[dict get $figures max top endpoints] == 0 && [dict get $figures max lane en
 }
 foreach line $failures {
   puts $handle $line
+}
+if {$level eq "flat"} {
+  puts $handle "ports: reported, not judged flat (their budgets' reference register differs from the levels')"
 }
 puts $handle "flat timing check: [expr {[llength $failures] ? "failed" : "passed"}]"
 close $handle

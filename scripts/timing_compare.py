@@ -28,12 +28,14 @@ def worst(found, check, classes):
 
 
 flat, lane, top = figures("flat"), figures("lane"), figures("top")
-# a level alone has no lane prefix on its own pins, so all its paths count as top
+# a level alone has no lane prefix on its own pins, so all its register paths count as top
 crossing = ["into_lane", "out_of_lane", "lane_to_lane"]
 rows = [
     ("inside a lane", ["lane"], lane, ["top"], "lane alone"),
     ("top only", ["top"], top, ["top"], "top with lane view"),
     ("across a lane edge", crossing, top, crossing, "top with lane view"),
+    # port budgets refer to another register flat, so this row is not a like-for-like comparison
+    ("top ports", ["ports"], top, ["ports"], "top with lane view (other reference)"),
 ]
 print(f"corner {corner}, mode {mode}: worst slack and TNS in ps, flat against each level alone")
 print(f"{'check':6} {'paths':20} {'flat':>8} {'flat_tns':>10} {'alone':>8} {'alone_tns':>10} {'difference':>10}  alone")
