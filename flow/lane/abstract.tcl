@@ -28,25 +28,6 @@ file delete $views/csu_lane.lef.raw
 
 # ports in the final netlist's order, a bit a line, buses from the msb
 if {![info exists ::env(VIEW_ODB)]} {
-  set input [open $out/final.v]
-  set netlist [read $input]
-  close $input
-  if {![regexp {module csu_lane \(([^;]*)\);} $netlist -> header]} {
-    error "final.v has no csu_lane header"
-  }
-  set output [open $views/csu_lane.ports w]
-  foreach name [regsub -all {[,\s]+} [string trim $header] " "] {
-    if {![regexp -line "^ *(input|output|inout) +(\\\[(\\d+):(\\d+)\\\] +)?[string map {[ \\[ ] \\]} $name];" $netlist -> direction range msb lsb]} {
-      error "port $name has no declaration"
-    }
-    if {$range eq ""} {
-      puts $output "$name $direction"
-      continue
-    }
-    set step [expr {$msb >= $lsb ? -1 : 1}]
-    for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
-      puts $output "$name\[$bit\] $direction"
-    }
-  }
-  close $output
+  source flow/common/port_order.tcl
+  write_port_order $out/final.v csu_lane $views/csu_lane.ports
 }

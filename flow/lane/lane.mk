@@ -109,7 +109,7 @@ $(LANE_DIR)/views/csu_lane_%.lib: $(LANE_DIR)/final.odb $(LANE_DIR)/final_%.spef
 
 $(LANE_DIR)/views/csu_lane.sdc: $(LANE_DIR)/views/csu_lane_ss.lib
 
-$(LANE_DIR)/views/csu_lane.lef $(LANE_DIR)/views/csu_lane.ports &: $(LANE_DIR)/final.odb flow/lane/abstract.tcl
+$(LANE_DIR)/views/csu_lane.lef $(LANE_DIR)/views/csu_lane.ports &: $(LANE_DIR)/final.odb flow/lane/abstract.tcl flow/common/port_order.tcl
 	$(OPENROAD) -log $(LANE_DIR)/logs/views_abstract.log flow/lane/abstract.tcl
 
 $(LANE_DIR)/views/csu_lane.v: $(LANE_DIR)/final.v

@@ -20,7 +20,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
-detailed_placement -max_displacement $legal_reach
+legalize
 check_placement -verbose
 
 estimate_parasitics -placement

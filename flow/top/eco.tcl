@@ -1,3 +1,7 @@
+# ECO stage, run only with TOP_ECO=1
+# on run c's routed database the repairs ran (setup from -83.1 ps to +0.6 ps by sizing, 209 hold
+# buffers), but the detailed route that follows rerouted every net that has a guide over the
+# existing wires, 2.3 million violations in its first iteration, so the stage is not in the flow
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
@@ -22,20 +26,38 @@ file delete $build/reports/eco.rpt
 extracted $block routed
 
 # setup and hold repair on the routed database
-# the scan controls stay free as in the repair after the tree
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_input_delay 0 -clock core_clk [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
 set_dont_touch [get_nets -regexp {core[0-7]_.*}]
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
+# the global router's layers as in the global route stage, M8 closed so that M7 stays open over the lanes
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-$top_signal_layer $routing_adjustment
+set die [$block getDieArea]
+set closed [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
+  [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_buffer_percent 2
+
+# setup in the functional mode, with the scan controls held by case analysis: timed free, the scan
+# enable's setup into the clock gates is an artifact of the flow's constraints
+# on a routed database the repair rebuilds a net's tree from its global route, which the database
+# doesn't keep: rebuffering stopped on the scan enable's tree (RSZ-0074), and removing a buffer
+# crashed once the nets had been routed globally again, so setup is repaired by sizing, threshold
+# swaps and pin swaps only
+# a repair that stops keeps the changes it made, and the report says so
+if {[catch {repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
+  set handle [open $build/reports/eco.rpt a]
+  puts $handle "setup repair stopped: $message"
+  close $handle
+}
+
+# hold with the scan controls free, as in the repair after the tree, so that shift paths are repaired
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-detailed_placement -max_displacement $legal_reach
+legalize
 check_placement -verbose
 
 # every net on a new or moved cell loses its wires, since the router otherwise keeps stale ones
@@ -61,9 +83,10 @@ dict for {name net} $touched {
 }
 puts "nets rerouted after the hold buffers: [dict size $touched]"
 global_route -end_incremental
+odb::dbObstruction_destroy $closed
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 
 if {[dict size $touched]} {
-  set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
   detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter [setting DRT_ITERATIONS 64] -verbose 1
   check_antennas -report_file $build/reports/eco_antenna.rpt
   extracted $block "after hold buffers"

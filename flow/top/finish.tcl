@@ -20,6 +20,10 @@ puts "nets released from port names: [release_port_names $block]"
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
+source flow/common/port_order.tcl
+write_port_order $build/final.v csu_top $build/csu_top.ports
+# the constraints as the routed top reads them, with the tree's clocks propagated
+write_sdc $build/final.sdc
 
 # one extraction, read for each corner
 define_process_corner -ext_model_index 0 X

@@ -41,6 +41,11 @@ if {$channel_density < 100} {
   }
 }
 
+# the strips between the frame banks and the lanes carry most of the traffic between the arms and
+# the column's south half; partial blockages over them as over the channels (25% and 50%) made the
+# placer diverge once its timing-driven repair had run (GPL-0305), so the strips are left to the
+# routing reserve of the global route stage
+
 # routability inflation spread the top's logic into the arm channels, which only added traffic there
 global_placement -timing_driven -density 0.60
 foreach channel $channels {

@@ -13,7 +13,7 @@ set buffered 0
 foreach net [notch_crossings 0] {
   incr buffered [split_notch_net $net $buffered]
 }
-detailed_placement -max_displacement $legal_reach
+legalize
 global_connect
 puts "notch buffers: $buffered, nets still across: [llength [notch_crossings 0]] signal, [llength [notch_crossings 1]] clock"
 
@@ -42,15 +42,17 @@ if {[setting TOP_GRT_REPAIR 1] && [info exists ::clock_tree_built]} {
   report_worst_slack -min
   repair_design
   global_route -start_incremental
-  detailed_placement -max_displacement $legal_reach
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
+  legalize
+  # with the routing reserve, the repairs' buffers left congestion that stopped the incremental route
+  # (GRT-0232, run e); the overflow is judged below against the stage's limit instead
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   global_route -start_incremental
-  detailed_placement -max_displacement $legal_reach
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
   check_placement -verbose
 }
 odb::dbObstruction_destroy $closed

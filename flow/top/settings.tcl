@@ -41,10 +41,22 @@ set halo_y 0.54
 set top_signal_layer M7
 set hold_margin 10
 set lane_clock_lead 30.0
-# the arm channels run at their capacity, and the router's own reserve overflowed them
-set routing_adjustment [setting ROUTING_ADJUSTMENT 0.0]
+# the arm channels run near their capacity: the router's stock reserve (its own adjustment) overflowed
+# them, and with none the detailed router was left 7,490 violations in the strip beside frame bank 1,
+# where global route had packed the vertical layers full; a tenth is kept back for the detailed router
+set routing_adjustment [setting ROUTING_ADJUSTMENT 0.10]
 # clock and repair buffers can land in the notch or between the edge and a lane, up to 40 um from a row
 set legal_reach {60 40}
+# hold buffers that a repair drops over a lane or a macro can lie farther from a free row: in run d
+# two of them failed to legalize after the repair on global-route parasitics (DPL-0036), and the stage
+# was lost, so a legalization that fails is run once more with a wider reach
+set wide_reach {300 200}
+proc legalize {} {
+  if {[catch {detailed_placement -max_displacement $::legal_reach} message]} {
+    puts "legalize: $message; again with a reach of $::wide_reach um"
+    detailed_placement -max_displacement $::wide_reach
+  }
+}
 
 proc load_design {database {corners slow}} {
   read_db $database

@@ -74,12 +74,19 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_route_global.odb flow/top/route_detail.
 	mkdir -p $(TOP_DIR)/logs && NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit \
 	  -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/logs/5_2_route.log flow/top/route_detail.tcl
 
-# hold buffers on the routed database, from extracted parasitics
+# setup and hold repair on the routed database, from extracted parasitics
+# off by default: its detailed route rerouted every net over the existing wires (2.3 million
+# violations in its first iteration), so the routed database goes to the finish stage unchanged
+TOP_ECO ?= 0
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/top/eco.tcl
+ifeq ($(TOP_ECO),1)
 	mkdir -p $(TOP_DIR)/logs && NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit \
 	  -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/logs/5_3_eco.log flow/top/eco.tcl
+else
+	cp $< $@
+endif
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: $(TOP_DIR)/5_3_eco.odb flow/top/finish.tcl flow/top/ports.tcl
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/csu_top.ports $(TOP_DIR)/final.sdc &: $(TOP_DIR)/5_3_eco.odb flow/top/finish.tcl flow/top/ports.tcl flow/common/port_order.tcl
 	$(TOP_OPENROAD) flow/top/finish.tcl
 
 # the lanes are merged from their own stream once it exists
