@@ -41,11 +41,19 @@ top-route-1 c  top            global route   -63.6     -133.3     -1.8      0   
 top-route-1 c  top            detailed route -83.1     -4,342.8   -19.4     --        7,490      36,121 cells, GDS
 top-signoff-1  top            sign-off       -83.1     -4,343     -16.8     --        17 rules   SIGNOFF FAIL
 checks-3       both           own, routed    -83.1     --         -57.4     --        --         flat; IR top 2.60% VSS
+top-route-2 d  top            global route   -394.5    --         -116.9    0         not run    stage lost (DPL-0036)
+top-route-2 e  top            tree           -0.15     -0.15      +8.1      --        not run    4,311 hold buffers
+top-route-2 f  top            detailed route -408.6    -93,600    -50.2     0         913        37,237 cells, GDS
+checks-4       both           own, routed    -83.1     --         -7.9      --        --         flat, run c, stitched
+checks-5       both           own, routed    -408.6    --         -17.5     --        --         flat, run f; scan 20/20
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
 mutants-2 (in ``mutants-1.rst``), lane-route-1, top-cts-1, top-place-2,
 bench-2 and bench-3 (with their coverage and mutants), top-grt-1 (runs cts-2, a, f, g1 and g2), checks-1, lane-signoff-1 to lane-signoff-4 (in ``lane-signoff-1.rst``), top-grt-2 (runs h, b, c, d, e, e3 and f, with checks-2), top-route-1 (runs b
-and c, with lane-signoff-5, top-signoff-1 and checks-3). The top-cts-1 figures are
+and c, with lane-signoff-5, top-signoff-1 and checks-3), top-route-2 (runs d,
+d2, e and f, with checks-4, checks-5 and top-signoff-2). Run d's global route
+figures are before its lost repair; run f's detailed route skipped the repair
+on global-route parasitics. The top-cts-1 figures are
 after an unfinished repair; top-place-2's slack after global route is
 explained in its record.

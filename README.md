@@ -12,11 +12,11 @@ top level, `csu_top`, that holds eight copies of the lane partition
 
 The lane is signed off (SIGNOFF PASS, runs lane-signoff-4 and lane-signoff-5)
 and routed to GDS with its hand-off views. The top is routed and streamed, but
-not signed off: its global route now ends with no overflow and -63.6 ps setup,
-but six iterations of detailed route left 7,490 violations, most of them in the
-strip between the frame store's east bank and lanes 6 and 7 (run c of
-top-route-1). The first whole sign-off run of the top was made on that route
-(top-signoff-1).
+not signed off. With 10% of each routing layer kept back in global route, four
+iterations of detailed route left 913 violations, against 9,208 at the same
+point before (run f of top-route-2; more iterations were not run). Run f skipped
+the repair on the router's parasitics, so its timing is not closed; that stage
+is mended and runs again in run e.
 
 RTL freeze is declared at commit b2cf4ad. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -25,7 +25,7 @@ from a report, a review or a failing test.
 
 Figures come from the runs named in the last column. Each run record names
 the commit whose sources it used; the RTL is that of commit 1b0afe9 unless
-the record says otherwise (bench-3, top-grt-1, top-grt-2 and top-route-1 use commit b2cf4ad). Run records
+the record says otherwise (bench-3, top-grt-1, top-grt-2, top-route-1 and top-route-2 use commit b2cf4ad). Run records
 are in `runs/`, with the run table in `runs/runs.rst`.
 
 | Target | Required | Measured | Run |
@@ -36,25 +36,25 @@ are in `runs/`, with the run table in `runs/runs.rst`.
 | release to receive credit, block full | at most 6 cycles | 6 | bench-3 (`+test=credit_return`) |
 | March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-3 (`+test=bist`) |
 | lane cells | at most 50,000 | 14,822 synthesized, 19,672 routed | lane-route-1 |
-| top cells of its own (synthesized) | at most 45,000 (1.5 x 30,000) | 26,470 synthesized, 36,121 routed (run c) | top-route-1 |
+| top cells of its own (synthesized) | at most 45,000 (1.5 x 30,000) | 26,470 synthesized, 37,237 routed (run f) | top-route-2 |
 | lane setup slack at SS | 0 or more | +31.2 ps routed | lane-route-1 |
 | lane hold slack at FF | 0 or more | +1.9 ps routed | lane-route-1 |
 | top placed setup slack at SS | within 56 ps of zero | +1.9 ps | top-place-2 |
-| top setup and hold after the clock tree | 0 or more | -159.5 ps and +7.9 ps with estimated parasitics, 4,057 hold buffers (run c) | top-route-1 |
+| top setup and hold after the clock tree | 0 or more | -0.15 ps and +8.1 ps with estimated parasitics, 4,311 hold buffers (run e, lane views with the input slew budget) | top-route-2 |
 | top setup and hold at global route | 0 or more | -63.6 ps and -1.8 ps after repair on the router's parasitics (run c) | top-route-1 |
 | SLVT share, lane | at most 28% | 4.9% routed | lane-route-1 |
-| SLVT share, top | at most 28% | 5.0% routed (run c) | top-route-1 |
+| SLVT share, top | at most 28% | 4.6% routed (run f) | top-route-2 |
 | lane utilization | 58% final | 61% routed | lane-route-1 |
-| top global route overflow | none | 0 (run c) | top-route-1 |
-| top detailed route violations | none | 7,490 after six optimization iterations (run c), most between frame bank 1 and lanes 6 and 7 | top-route-1 |
-| top setup and hold, extracted (flow's own extraction, routed lane views) | 0 or more | -83.1 ps and -19.4 ps on a route with violations (run c) | top-route-1 |
+| top global route overflow | none | 0 with a 10% routing reserve (run f) | top-route-2 |
+| top detailed route violations | none | 913 after four iterations (run f), most between frame bank 1 and lanes 6 and 7 | top-route-2 |
+| top setup and hold, extracted (flow's own extraction) | 0 or more | -408.6 ps and -50.2 ps without the repair on global-route parasitics (run f) | top-route-2 |
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-3 |
 | mutants caught, all modules | 26 of 30 | 27 of 30 | bench-3 |
 | mutants caught, control logic | 14 of 20 | 18 of 20 | bench-3 |
 | lane mutants through the top's bench | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | lane-signoff-3 |
 | static IR drop per rail at 1.25 x peak | 3% (0.75% lane, 2.25% top) | lane 0.29%, top 2.43% (VDD) and 2.60% (VSS), sums 2.64% and 2.89%, on routed data | checks-3 |
 | BIST on the final netlist | passes | passes in sign-off's gate simulation of the top's final netlist | top-signoff-1 |
-| sign-off (`signoff run`) at both levels | SIGNOFF PASS | lane: SIGNOFF PASS, 27 checks (lane-signoff-5); top: SIGNOFF FAIL, with routing, DRC, LVS, slack, slew, IR and the lane abstract failing | top-signoff-1 |
+| sign-off (`signoff run`) at both levels | SIGNOFF PASS | lane: SIGNOFF PASS, 27 checks (lane-signoff-5); top: SIGNOFF FAIL, 21 checks pass, routing, DRC, LVS, slack, slew, clocks and IR open (run f) | top-signoff-2 in top-route-2 |
 
 ## What is closed and what is open
 
@@ -70,21 +70,25 @@ maps, level figures), each seen to fail on a bad input; CI.
 
 Open (misses that sign-off or the own checks measured stand in
 `signoff/pending` with their figures):
-- the top's detailed route (7,490 violations after six optimization
-  iterations in run c, most in the strip between frame bank 1 and lanes 6
-  and 7), and the shorts, DRC and LVS misses and slew misses that follow from
-  it (top-signoff-1);
-- the top's timing on extracted parasitics (-83.1 ps setup at SS, -16.8 ps
-  output hold and -11.1 ps hold at FF); the hold ECO stage on the routed
-  database has not run;
-- the top's IR drop (2.43% VDD and 2.60% VSS against the 2.25% share at 1.25
-  times the workload's power, and 2.42% and 2.37% in sign-off against its
-  1.8% at the workload's power);
-- the lane abstract: the top was built with the lane's tree-stage abstract,
-  which sign-off finds different from the routed one;
-- flat timing across a lane edge, where hold reads up to 47 ps worse flat than
-  through the lane's view (checks-3), and the lane's utilization (60.8% of its
-  core against 58%).
+- the top's detailed route: 913 violations after four iterations in run f,
+  most in the strip between frame bank 1 and lanes 6 and 7, with the shorts,
+  DRC and LVS misses that follow from it (top-signoff-2); the route is to run
+  to convergence from run e's global route stage, which now repairs on the
+  router's parasitics with no overflow (-134.4 ps on a scan enable path,
+  -2.6 ps hold);
+- the top's timing on extracted parasitics (run f: -408.6 ps setup at SS on
+  the frame store's gated write address into frame bank 1, -50.1 ps hold at
+  FF), slew (633 pins over 320 ps at SS) and clocks (port skew 130.3 ps,
+  clock slew up to 308.7 ps at the frame store's gated registers); run f
+  skipped the repair on global-route parasitics, and the ECO stage on the
+  routed database is off, since its detailed route rerouted every net;
+- the top's IR drop (2.82% VDD and 2.33% VSS in sign-off against its 1.8% at
+  the workload's power; 2.43% and 2.60% against the 2.25% share at 1.25
+  times that power in checks-3);
+- the lanes' clock inputs: the views take an ideal clock edge, while the
+  top's tree gives 26 to 97 ps, and a lane's registers read 3 to 4 ps less
+  slack inside the top than alone (checks-5); the lane's utilization is
+  60.8% of its core against 58%.
 
 ## Building and testing
 
@@ -112,7 +116,9 @@ Other targets: `make lane-synth`, `lane-place`, `lane-cts`, `lane-route`,
 `top-gds`; the own checks `checks-function` (scan shift, four-state reset)
 and `layout-checks` (flat timing, IR maps, level figures), with their bad
 inputs in `checks-function-bad` and `layout-bad-inputs`; `signoff-lane` and
-`signoff-top` run the whole sign-off of a level. The scan shift check reads
+`signoff-top` run the whole sign-off of a level. The top's finish stage writes its port order file
+(`csu_top.ports`) and SDC beside its netlist, SPEF and GDS; the ECO stage on
+the routed top runs only with `TOP_ECO=1`. The scan shift check reads
 the final databases of both levels. Results go to `build/`. Make compares
 each source by content (`scripts/source_times.py` gives a file the time its
 content last changed), so a fresh checkout over a kept `build/` rebuilds only
