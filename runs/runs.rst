@@ -46,13 +46,15 @@ top-route-2 e  top            tree           -0.15     -0.15      +8.1      --  
 top-route-2 f  top            detailed route -408.6    -93,600    -50.2     0         913        37,237 cells, GDS
 checks-4       both           own, routed    -83.1     --         -7.9      --        --         flat, run c, stitched
 checks-5       both           own, routed    -408.6    --         -17.5     --        --         flat, run f; scan 20/20
+top-route-3 e  top            detailed route --        --         --        --        193        stopped in iteration 20
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
 mutants-2 (in ``mutants-1.rst``), lane-route-1, top-cts-1, top-place-2,
 bench-2 and bench-3 (with their coverage and mutants), top-grt-1 (runs cts-2, a, f, g1 and g2), checks-1, lane-signoff-1 to lane-signoff-4 (in ``lane-signoff-1.rst``), top-grt-2 (runs h, b, c, d, e, e3 and f, with checks-2), top-route-1 (runs b
 and c, with lane-signoff-5, top-signoff-1 and checks-3), top-route-2 (runs d,
-d2, e and f, with checks-4, checks-5 and top-signoff-2). Run d's global route
+d2, e and f, with checks-4, checks-5 and top-signoff-2), top-route-3 (run e's
+detailed route, the grid variants and run g). Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are
 after an unfinished repair; top-place-2's slack after global route is

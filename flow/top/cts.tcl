@@ -81,9 +81,9 @@ proc register_leaves {root} {
 
 # a leaf that also drives a far macro pin gets slow, so each memory pin gets a buffer of its own
 # beside it, fed from two levels above the nearest register leaf
-# the memories then clock about 100 ps ahead of their registers, which covers their 50 ps hold
-# without hold buffers, while writes have time to spare and reads gain it
+# (their place on the tree is chosen again once the tree is timed, below)
 set hung 0
+set memory_buffers {}
 foreach entry $memory_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
@@ -112,6 +112,7 @@ foreach entry $memory_pins {
     set feed [[[$upper getInst] findITerm A] getNet]
   }
   set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  lappend memory_buffers ${name}_clock_buffer
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] ${name}_clock_buffer]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
@@ -159,6 +160,31 @@ proc gate_of {inst} {
   return ""
 }
 
+# the registers' clock pins behind a gate, through its buffers
+proc gated_sinks {gate} {
+  set sinks {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[$iterm isClocked]} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $sinks
+}
+
 proc tree_nets {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -176,30 +202,53 @@ proc tree_nets {block} {
   return $nets
 }
 
-# moves a sink pin to the tree net within reach whose arrival is nearest the wanted one
-proc move_sink {iterm wanted reach nets} {
-  lassign [[$iterm getInst] getLocation] x y
-  set best [$iterm getNet]
-  set best_error 1e9
+# moves a sink pin to the tree net within reach whose arrival, with the wire to the pin, is nearest
+# the wanted one; wanted is the arrival that the pin's present net should have, so a farther net
+# counts the longer wire at wire_delay ps per um, and the present net stays unless another is nearer
+proc move_sink {iterm wanted reach nets {inst ""}} {
+  if {$inst eq ""} {
+    set inst [$iterm getInst]
+  }
+  lassign [$inst getLocation] x y
+  set present [$iterm getNet]
+  lassign [[[$present getFirstOutput] getInst] getLocation] present_x present_y
+  set present_length [expr {abs($present_x - $x) + abs($present_y - $y)}]
+  set best $present
+  set best_error [expr {abs([rise_arrival [[[$present getFirstOutput] getInst] getName]/Y] - $wanted)}]
   foreach entry $nets {
     lassign $entry net net_x net_y arrival
-    if {abs($net_x - $x) + abs($net_y - $y) > $reach} {
+    set length [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$length > $reach || $net eq $present} {
       continue
     }
-    if {abs($arrival - $wanted) < $best_error} {
+    if {[llength [$net getITerms]] > $::tree_net_pins} {
+      continue
+    }
+    set error [expr {abs($arrival + $::wire_delay * [ord::dbu_to_microns [expr {$length - $present_length}]] - $wanted)}]
+    if {$error < $best_error} {
       set best $net
-      set best_error [expr {abs($arrival - $wanted)}]
+      set best_error $error
     }
   }
-  if {$best ne [$iterm getNet]} {
+  if {$best ne $present} {
     $iterm disconnect
     $iterm connect $best
   }
   return $best
 }
 
-set reach [ord::microns_to_dbu 60.0]
-set nets [tree_nets $block]
+# run e's tree gives about 0.45 ps per um at SS for an unbuffered clock wire to a single load (a
+# memory's buffer: 78 ps at 112 um, 51 ps at 12 um at FF, times 1.6); without it, moves to far nets
+# swung a gate's registers 200 ps ahead of the mean, and the memories from 120 ps ahead to 33 ps behind
+set wire_delay 0.45
+
+# a reach of 60 um left a port register 130 ps behind the others at SS after routing (run f), since
+# no net near its gate came early enough, so the gates look 100 um round and move a second time
+# once the first moves have loaded the tree
+# in run e the moves had hung 63 pins on one net of the third level, and 46 of them saw clock edges
+# over 60 ps at SS after global route, so a net takes new sinks only up to 24 pins
+set reach [ord::microns_to_dbu 100.0]
+set tree_net_pins 24
 set free {}
 set gated [dict create]
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
@@ -213,20 +262,71 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
   }
 }
 set target [mean $free]
-dict for {name times} $gated {
-  set gate [$block findInst $name]
-  set input [$gate findITerm CLK]
-  set driver [[$input getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
+puts [format "registers' mean %.1f ps before the gates moved" $target]
+foreach pass {1 2} {
+  set nets [tree_nets $block]
+  dict for {name times} $gated {
+    set gate [$block findInst $name]
+    set input [$gate findITerm CLK]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    # the registers' arrivals come from the pass before, so the offset is taken afresh
+    set times {}
+    foreach sink [gated_sinks $gate] {
+      lappend times [rise_arrival $sink]
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set offset [expr {[mean $times] - [rise_arrival [[$driver getInst] getName]/Y]}]
+    move_sink $input [expr {$target - $offset}] $reach $nets
   }
-  set offset [expr {[mean $times] - [rise_arrival [[$driver getInst] getName]/Y]}]
-  move_sink $input [expr {$target - $offset}] $reach $nets
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
+
+# memory clocks
+# a memory's buffer fed from two levels above its nearest register leaf came out up to 24 ps behind the
+# registers' mean at the fast corner when its macro stood 110 um from that level's buffer (run e), and
+# 349 hold buffer chains then met at the spawn memories' write data in the strip beside frame bank 1,
+# which the detailed router could not clear; so each memory buffer moves, as the gates do, to the tree
+# net that brings its pin the memory lead ahead of the registers' mean, twice; 80 ps at SS is about
+# 50 ps at FF, which covers the memories' 50 ps hold from registers near the mean with a clock-to-output
+# delay to spare, and costs the write paths 80 ps of a 1,111 ps period while the reads gain it
+set memory_lead [setting TOP_MEMORY_LEAD 80.0]
+set memory_reach [ord::microns_to_dbu 100.0]
+foreach pass {1 2} {
+  set nets [tree_nets $block]
+  foreach name $memory_buffers {
+    set buffer [$block findInst $name]
+    set input [$buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    set pins {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {$driver eq "NULL" || ![llength $pins]} {
+      continue
+    }
+    set offset [expr {[rise_arrival [lindex $pins 0]] - [rise_arrival [[$driver getInst] getName]/Y]}]
+    move_sink $input [expr {$target - $memory_lead - $offset}] $memory_reach $nets $buffer
+  }
+  estimate_parasitics -placement
+}
 repair_clock_nets
 estimate_parasitics -placement
-puts [format "registers' mean %.1f ps before the gates moved" $target]
+foreach name $memory_buffers {
+  set buffer [$block findInst $name]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      puts [format "memory clock %s leads the registers' mean by %.1f ps" $pin [expr {$target - [rise_arrival $pin]}]]
+    }
+  }
+}
 
 # lane drivers hang on a root buffer of their own, with repeaters on the long way to the arms'
 # ends; the registers' root gets its delay once both corners are loaded

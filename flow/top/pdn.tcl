@@ -8,17 +8,24 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # top rows, M7 over everything, M8 and M9 mesh
+# run f's routed top dropped 2.82% VDD and 2.33% VSS in sign-off against the 1.8% limit, worst at
+# memory clock buffers on row ends beside a macro, 5 um from the nearest M5 strap of their net; the
+# project's own IR model (set_layer_rc values) read 2.16% there, and with the grid redrawn on run e's
+# tree stage it read (VDD, VSS): M5 at half the pitch 1.69% and 1.54%, with the M8 and M9 mesh at
+# 2.0 um on 6.0 um as well 1.51% and 1.45%, with M6 straps at 0.544 um as well 1.38% and 1.34%, and
+# with M7 at twice the density as well 1.29% and 1.22%; M5 straps twice as wide at the old pitch
+# gave only 1.66%, and wider M9 straps nothing, so the rails' way to a strap is what counts
+# M5 at 2.7 um takes 10.7% of the layer's tracks (5.3% before), M7 at 4.8 um 25% (19% before)
 set rail_width 0.018
 set m5_width 0.12
-# the arm channels need their M5 tracks, so the straps keep a wide pitch
-set m5_pitch [setting TOP_M5_PITCH 5.4]
-set m6_width 0.288
+set m5_pitch [setting TOP_M5_PITCH 2.7]
+set m6_width 0.544
 set m6_pitch 8.64
 set m7_width 0.544
-set m7_pitch 6.4
-set mesh_width 1.6
-# M8 and M9 carry no signals, so the mesh straps stand 1.2 um apart, near the 1.0 um that wide straps need
-set mesh_pitch 5.6
+set m7_pitch 4.8
+# M8 and M9 carry no signals, so the mesh straps stand 1.0 um apart, the spacing that wide straps need
+set mesh_width 2.0
+set mesh_pitch 6.0
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
