@@ -47,6 +47,10 @@ top-route-2 f  top            detailed route -408.6    -93,600    -50.2     0   
 checks-4       both           own, routed    -83.1     --         -7.9      --        --         flat, run c, stitched
 checks-5       both           own, routed    -408.6    --         -17.5     --        --         flat, run f; scan 20/20
 top-route-3 e  top            detailed route --        --         --        --        193        stopped in iteration 20
+top-route-3 g  top            tree           +0.28     0          +6.66     --        not run    3,638 hold buffers
+top-route-3 g  top            global route   -32.4     -258.5     -131.3    0         not run    hold before its repair, stopped
+top-route-3 h  top            tree           -0.41     --         +3.89     --        not run    3,281 hold buffers
+top-route-3 h  top            global route   +0.14     0          -5.45     182       not run    one net over the notch
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and

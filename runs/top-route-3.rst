@@ -77,6 +77,15 @@ the flow sets) on run f's routed database reads 2.16% VDD and 1.69% VSS at
 the same spot, so sign-off reads about 1.3 times the own model here, and
 the own model has to come to about 1.38% for sign-off to pass.
 
+The own model here is ``scripts/ir_map.tcl`` with ``IR_SHEET=kit``: each
+layer's sheet resistance is the kit's wire model value per um times the
+layer's width, and each via's its per-cut value. The grid variants below
+are made with ``make grid-variant`` (the grid of ``flow/top/pdn.tcl`` drawn
+again on ``GRID_FROM`` with its ``TOP_*`` settings, bump feed points placed
+anew, then the own model at the workload's power); the code was first run
+by hand as scratch scripts, and the target reproduces the run g row on run
+e's tree stage (1.37% and 1.28%). The ideal layers come from ``IR_IDEAL``.
+
 Made ideal one layer group at a time (own model, VDD): rails and V2 to V4
 1.31%, M5 and M6 1.04%, M7 1.21%, M9 1.20%, V7 to V9 with M8 and M9 1.11%
 (against 2.16%), so the drop is spread over every level. With the grid
@@ -95,6 +104,7 @@ run f's grid                                             2.16%    1.69%
 M5 on 2.7 um                                             1.69%    1.54%
 (a), M5 on 2.7 um                                        1.51%    1.45%
 (a), M5 on 2.7 um, M6 0.544 um                           1.38%    1.34%
+(a), M5 on 2.7 um, M6 0.544 um, M7 on 4.8 um (run g)     1.37%    1.28%
 ======================================================== ======== ========
 
 The way from a row's rail to the next strap of its net is what counts: M5
@@ -168,3 +178,46 @@ x 180 um, y 60 um; 85 there now). With placement parasitics at SS, 73
 clock pins of registers and gates see edges over 60 ps (worst nets: a
 first-level net of 20 pins with 17, two leaves of 23 pins with 15 and 12);
 on run e's placement with the third row's code, 100.
+
+Run g: global route
+-------------------
+
+Global route had no overflow (M2 17.9%, M3 39.3%, M4 20.3%, M5 39.0%, M6
+22.0%, M7 20.9% of capacity used). On the router's parasitics the repair
+began at -497.7 ps setup and -131.3 ps hold; setup repair ended at -32.4
+ps (14 endpoints, all at ``u_frame_bank0_high`` address inputs, the write
+side that the memory lead costs). The hold repair started on 1,709
+endpoints, worst ``u_rx_port.flit[164]`` at -131.3 ps, rerouting each
+buffer's nets as it went (read from the process's stack), and had printed
+no further progress after 1 h 24 min, when the run was stopped by hand.
+
+The cause of that hold: the receive port's gate ``u_rx_port.u_port_gate``
+(114.0, 68.0 um) had moved 86 um onto ``clknet_leaf_18_core_clk``, a leaf of
+23 pins whose pins then spread over 100 by 84 um, so the routed leaf came
+later than its estimate. Hence run h.
+
+Run h: tree stage and global route
+----------------------------------
+
+Run h starts from run g's placement and grid with the gates' reach back at
+60 um (the second move, the 24-pin cap and the wire term kept;
+``TOP_GATE_REACH`` sets it). Its tree: standard deviation 20.2 ps over the
+4,769 register clock pins at SS, 59 more than 60 ps from the mean (607.8
+ps, from 489.7 to 676.2 ps; 41 pins 100 to 125 ps ahead), memory clocks
+62 to 119 ps ahead of the registers' mean (frame banks 72 to 76, ready
+memory 118 to 119, spawn in 62 to 67, spawn out 65 to 90), and 60 clock
+pins over 60 ps at SS with placement parasitics (73 in run g). After the
+tree repair: setup -0.41 ps, hold +3.89 ps (estimated), 3,281 hold
+buffers, at most 182 in a 10 um square (x 110 um, y 70 um). Global route:
+no overflow; on the router's parasitics before the repair -439.8 ps setup
+and -42.9 ps hold. The repair brought setup to +0.14 ps and hold to -5.45
+ps (68 hold buffers; 1,267 endpoints had failed hold), but the incremental
+route after it left 182 units of overflow, and the stage stopped at its
+limit of none, keeping the congested database. All 182 lie on one net,
+``net15830``: a long-wire buffer of the repair (``wire15888``, a BUFx24 at
+205.3, 342.6 um, the east arm's north end) drives a register's scan input
+in the west arm (84.9, 315.1 um), and the router took it over the notch's
+top through grid cells without capacity. The notch split had run only
+before the first route; the stage now splits crossings again after each
+repair (``split_notch_crossings``), and run h's global route stage runs
+again with it.

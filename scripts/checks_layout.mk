@@ -92,6 +92,23 @@ ir-drop: $(ACTIVITY_DIR)/workload.tsv
 	python3 scripts/ir_report.py --lane $(LAYOUT_DIR)/$(LAYOUT_DATA)/ir/lane --top $(LAYOUT_DIR)/$(LAYOUT_DATA)/ir/top \
 	  --out $(LAYOUT_DIR)/$(LAYOUT_DATA)/ir/ir.txt
 
+# a grid study: the top's grid drawn again on GRID_FROM with the grid settings of flow/top/pdn.tcl
+# (TOP_M5_PITCH and the like, from the environment), its bump feed points placed anew, and the top's
+# drop at the workload power with the kit's sheet resistances (IR_SHEET=kit, optionally IR_IDEAL),
+# from the lane power of the last ir-drop run; GRID_NAME names the study's folder
+GRID_FROM ?= $(TOP_DIR)/4_2_cts_repair.odb
+GRID_DIR ?= $(BUILD_DIR)/grid/$(GRID_NAME)
+.PHONY: grid-variant
+grid-variant: $(ACTIVITY_DIR)/workload.tsv
+	test -n "$(GRID_NAME)"
+	mkdir -p $(GRID_DIR)
+	TOP_DIR=$(GRID_DIR) PDN_FROM=$(GRID_FROM) $(LAYOUT_OPENROAD) flow/top/pdn.tcl > $(GRID_DIR)/pdn.log
+	TOP_DIR=$(GRID_DIR) $(LAYOUT_OPENROAD) flow/top/bumps.tcl > $(GRID_DIR)/bumps.log
+	IR_SHEET=kit LEVEL=top ODB=$(GRID_DIR)/2_2_pdn.odb ACTIVITY=$< OUT=$(GRID_DIR)/ir \
+	  LANE_LIB=$(LANE_VIEW_DIR)/csu_lane_tt.lib LANE_POWER=$(LAYOUT_DIR)/$(LAYOUT_DATA)/ir/lane/lane_power.tsv \
+	  BUMPS=$(GRID_DIR)/bumps.tsv $(LAYOUT_OPENROAD) scripts/ir_map.tcl > $(GRID_DIR)/ir.log
+	grep "Percentage drop" $(GRID_DIR)/ir.log
+
 # floorplan figures of each level
 level-figures:
 	mkdir -p $(LAYOUT_DIR)/$(LAYOUT_DATA)

@@ -23,6 +23,41 @@ file mkdir $out
 
 read_db [input_file ODB]
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# grid studies (optional): IR_SHEET=kit gives each layer the sheet resistance of the kit's wire model
+# (its setRC.tcl value per um times the layer's width) and each via its per-cut value, where M8, M9
+# and V9, which that model lacks, take those of M7 and V8; IR_IDEAL lists layers and vias made ideal
+# to see how much of the drop each holds
+set ideal [expr {[info exists ::env(IR_IDEAL)] ? $::env(IR_IDEAL) : ""}]
+if {[info exists ::env(IR_SHEET)] && $::env(IR_SHEET) ne ""} {
+  if {$::env(IR_SHEET) ne "kit"} {
+    error "ir map: IR_SHEET must be kit"
+  }
+  set handle [open $::platform_dir/setRC.tcl]
+  set ohms [dict create V0 0.0]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^set_layer_rc -layer (M[0-9]) -resistance ([0-9.Ee+-]+)} $line -> layer value]} {
+      dict set ohms $layer [expr {$value * 1000.0 * [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]}]
+    } elseif {[regexp {^set_layer_rc -via (V[0-9]) -resistance ([0-9.Ee+-]+)} $line -> layer value]} {
+      dict set ohms $layer [expr {$value * 1000.0}]
+    }
+  }
+  close $handle
+  foreach {layer from} {M8 M7 M9 M7 V9 V8} {
+    if {![dict exists $ohms $from]} {
+      error "ir map: the kit's wire model has no $from"
+    }
+    dict set ohms $layer [dict get $ohms $from]
+  }
+  dict for {layer value} $ohms {
+    if {$layer in $ideal} {
+      set value 1e-5
+    }
+    [$tech findLayer $layer] setResistance $value
+    puts [format "ir map: %s %.4g ohm" $layer $value]
+  }
+}
 
 # feed points of the top from its bump table, each on an M9 strap of its own net
 proc write_sources {net file} {
@@ -88,6 +123,13 @@ if {$level eq "top"} {
   error "ir map: LEVEL must be lane or top"
 }
 set_rc
+foreach layer $ideal {
+  if {[string match V* $layer]} {
+    set_layer_rc -via $layer -resistance 1e-6
+  } else {
+    set_layer_rc -layer $layer -resistance 1e-6
+  }
+}
 read_constraints [list $sdc_dir/func.sdc $sdc_dir/drive.sdc $sdc_dir/ports.sdc]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef [input_file SPEF]

@@ -242,12 +242,13 @@ proc move_sink {iterm wanted reach nets {inst ""}} {
 # swung a gate's registers 200 ps ahead of the mean, and the memories from 120 ps ahead to 33 ps behind
 set wire_delay 0.45
 
-# a reach of 60 um left a port register 130 ps behind the others at SS after routing (run f), since
-# no net near its gate came early enough, so the gates look 100 um round and move a second time
-# once the first moves have loaded the tree
+# the gates move a second time once the first moves have loaded the tree
+# a reach of 60 um left a port register 130 ps behind the others at SS after routing (run f), but one
+# of 100 um (run g) moved the receive port's gate 86 um onto a leaf, which then spanned 100 by 84 um,
+# and global route read -131 ps of hold behind it, so the reach stays at 60 um
 # in run e the moves had hung 63 pins on one net of the third level, and 46 of them saw clock edges
 # over 60 ps at SS after global route, so a net takes new sinks only up to 24 pins
-set reach [ord::microns_to_dbu 100.0]
+set reach [ord::microns_to_dbu [setting TOP_GATE_REACH 60.0]]
 set tree_net_pins 24
 set free {}
 set gated [dict create]

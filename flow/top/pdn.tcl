@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $build/2_1_floorplan.odb
+# grid studies redraw the grid of a later stage (PDN_FROM), with their figures set by TOP_* settings
+set start [setting PDN_FROM $build/2_1_floorplan.odb]
+read_db $start
+if {$start ne "$build/2_1_floorplan.odb"} {
+  pdngen -ripup
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -17,15 +22,17 @@ set_voltage_domain -power VDD -ground VSS
 # gave only 1.66%, and wider M9 straps nothing, so the rails' way to a strap is what counts
 # M5 at 2.7 um takes 10.7% of the layer's tracks (5.3% before), M7 at 4.8 um 25% (19% before)
 set rail_width 0.018
-set m5_width 0.12
+set m5_width [setting TOP_M5_WIDTH 0.12]
 set m5_pitch [setting TOP_M5_PITCH 2.7]
-set m6_width 0.544
+set m6_width [setting TOP_M6_WIDTH 0.544]
 set m6_pitch 8.64
 set m7_width 0.544
-set m7_pitch 4.8
+set m7_pitch [setting TOP_M7_PITCH 4.8]
 # M8 and M9 carry no signals, so the mesh straps stand 1.0 um apart, the spacing that wide straps need
-set mesh_width 2.0
-set mesh_pitch 6.0
+set mesh_width [setting TOP_MESH_WIDTH 2.0]
+set mesh_pitch [setting TOP_MESH_PITCH 6.0]
+set m9_width [setting TOP_M9_WIDTH $mesh_width]
+set m9_pitch [setting TOP_M9_PITCH $mesh_pitch]
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -37,8 +44,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.
   -spacing [expr {$m7_pitch / 2 - $m7_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 1.0 \
   -spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 1.0 \
-  -spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 1.0 \
+  -spacing [expr {$m9_pitch / 2 - $m9_width}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -43,6 +43,11 @@ if {[setting TOP_GRT_REPAIR 1] && [info exists ::clock_tree_built]} {
   repair_design
   global_route -start_incremental
   legalize
+  # a long-wire buffer of the repair can start a new net across the notch (run h: a scan net from a
+  # buffer at the east arm's north end to a register in the west arm, routed over the notch's top
+  # through 182 grid cells without capacity), so crossings are split once more after each repair
+  puts "notch buffers after repair_design: [split_notch_crossings design_]"
+  legalize
   # with the routing reserve, the repairs' buffers left congestion that stopped the incremental route
   # (GRT-0232, run e); the overflow is judged below against the stage's limit instead
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
@@ -51,6 +56,8 @@ if {[setting TOP_GRT_REPAIR 1] && [info exists ::clock_tree_built]} {
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
   global_route -start_incremental
+  legalize
+  puts "notch buffers after repair_timing: [split_notch_crossings timing_]"
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
   check_placement -verbose

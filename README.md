@@ -11,12 +11,15 @@ top level, `csu_top`, that holds eight copies of the lane partition
 ![The routed lane, metal layers (run lane-route-1)](runs/lane-route-1.png)
 
 The lane is signed off (SIGNOFF PASS, runs lane-signoff-4 and lane-signoff-5)
-and routed to GDS with its hand-off views. The top is routed and streamed, but
-not signed off. With 10% of each routing layer kept back in global route, four
-iterations of detailed route left 913 violations, against 9,208 at the same
-point before (run f of top-route-2; more iterations were not run). Run f skipped
-the repair on the router's parasitics, so its timing is not closed; that stage
-is mended and runs again in run e.
+and routed to GDS with its hand-off views. The top is routed and streamed (run
+f of top-route-2), but not signed off: its whole sign-off run (top-signoff-2)
+left routing, DRC, LVS, slack, slew, clocks and IR open. Run e's detailed route
+(top-route-3) came to 193 violations in 20 iterations and 4 h 15 min, most in
+one pocket of hold buffers south of frame bank 1, and was cut off with its
+session, without a routed database. Run g (top-route-3) redraws the supply
+grid and hangs the memory clocks and clock gates on the tree by arrival, which
+removes that pocket at the tree stage; run h repeats it with the gates' reach
+kept at 60 um. Neither is routed in detail yet.
 
 RTL freeze is declared at commit b2cf4ad. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -40,13 +43,13 @@ are in `runs/`, with the run table in `runs/runs.rst`.
 | lane setup slack at SS | 0 or more | +31.2 ps routed | lane-route-1 |
 | lane hold slack at FF | 0 or more | +1.9 ps routed | lane-route-1 |
 | top placed setup slack at SS | within 56 ps of zero | +1.9 ps | top-place-2 |
-| top setup and hold after the clock tree | 0 or more | -0.15 ps and +8.1 ps with estimated parasitics, 4,311 hold buffers (run e, lane views with the input slew budget) | top-route-2 |
-| top setup and hold at global route | 0 or more | -63.6 ps and -1.8 ps after repair on the router's parasitics (run c) | top-route-1 |
+| top setup and hold after the clock tree | 0 or more | -0.15 ps and +8.1 ps with estimated parasitics, 4,311 hold buffers (run e, lane views with the input slew budget); -0.41 ps and +3.89 ps, 3,281 hold buffers (run h) | top-route-2, top-route-3 |
+| top setup and hold at global route | 0 or more | -63.6 ps and -1.8 ps after repair on the router's parasitics (run c); +0.14 ps and -5.45 ps (run h, with 182 overflow on one net over the notch; its stage runs again) | top-route-1, top-route-3 |
 | SLVT share, lane | at most 28% | 4.9% routed | lane-route-1 |
 | SLVT share, top | at most 28% | 4.6% routed (run f) | top-route-2 |
 | lane utilization | 58% final | 61% routed | lane-route-1 |
 | top global route overflow | none | 0 with a 10% routing reserve (run f) | top-route-2 |
-| top detailed route violations | none | 913 after four iterations (run f), most between frame bank 1 and lanes 6 and 7 | top-route-2 |
+| top detailed route violations | none | 913 after four iterations (run f), most between frame bank 1 and lanes 6 and 7; 193 after 20 iterations (run e, cut off, top-route-3) | top-route-2, top-route-3 |
 | top setup and hold, extracted (flow's own extraction) | 0 or more | -408.6 ps and -50.2 ps without the repair on global-route parasitics (run f) | top-route-2 |
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-3 |
 | mutants caught, all modules | 26 of 30 | 27 of 30 | bench-3 |
@@ -72,10 +75,14 @@ Open (misses that sign-off or the own checks measured stand in
 `signoff/pending` with their figures):
 - the top's detailed route: 913 violations after four iterations in run f,
   most in the strip between frame bank 1 and lanes 6 and 7, with the shorts,
-  DRC and LVS misses that follow from it (top-signoff-2); the route is to run
-  to convergence from run e's global route stage, which now repairs on the
-  router's parasitics with no overflow (-134.4 ps on a scan enable path,
-  -2.6 ps hold);
+  DRC and LVS misses that follow from it (top-signoff-2); run e's route came
+  to 193 violations in 20 iterations, 154 of them in a pocket of 636 hold
+  buffers south of frame bank 1, and was cut off with its session
+  (top-route-3); runs g and h remove that pocket at the tree stage (memory
+  clocks ahead of their registers), and run h's global route repairs setup
+  to +0.14 ps and hold to -5.45 ps on the router's parasitics, but left 182
+  overflow on one repair net over the notch, now split by the stage; no run since run
+  f has been routed in detail or signed off;
 - the top's timing on extracted parasitics (run f: -408.6 ps setup at SS on
   the frame store's gated write address into frame bank 1, -50.1 ps hold at
   FF), slew (633 pins over 320 ps at SS) and clocks (port skew 130.3 ps,
@@ -84,7 +91,11 @@ Open (misses that sign-off or the own checks measured stand in
   routed database is off, since its detailed route rerouted every net;
 - the top's IR drop (2.82% VDD and 2.33% VSS in sign-off against its 1.8% at
   the workload's power; 2.43% and 2.60% against the 2.25% share at 1.25
-  times that power in checks-3);
+  times that power in checks-3); the grid of runs g and h (M5 straps at half
+  the pitch, wider M6 and mesh, denser M7) reads 1.36% VDD and 1.28% VSS in
+  the own model on run g's tree stage, where run f's grid read 2.16% and
+  1.69% (top-route-3); sign-off read about 1.3 times the own model on run f,
+  so the new grid may still miss 1.8% narrowly;
 - the lanes' clock inputs: the views take an ideal clock edge, while the
   top's tree gives 26 to 97 ps, and a lane's registers read 3 to 4 ps less
   slack inside the top than alone (checks-5); the lane's utilization is
@@ -115,7 +126,9 @@ Other targets: `make lane-synth`, `lane-place`, `lane-cts`, `lane-route`,
 `top-synth`, `top-place`, `top-cts`, `top-route-global`, `top-route`,
 `top-gds`; the own checks `checks-function` (scan shift, four-state reset)
 and `layout-checks` (flat timing, IR maps, level figures), with their bad
-inputs in `checks-function-bad` and `layout-bad-inputs`; `signoff-lane` and
+inputs in `checks-function-bad` and `layout-bad-inputs`; `grid-variant` (a study
+of the top's supply grid: the grid drawn again with `TOP_*` settings on a
+later stage and its drop in the own IR model); `signoff-lane` and
 `signoff-top` run the whole sign-off of a level. The top's finish stage writes its port order file
 (`csu_top.ports`) and SDC beside its netlist, SPEF and GDS; the ECO stage on
 the routed top runs only with `TOP_ECO=1`. The scan shift check reads
