@@ -51,6 +51,7 @@ top-route-3 g  top            tree           +0.28     0          +6.66     --  
 top-route-3 g  top            global route   -32.4     -258.5     -131.3    0         not run    hold before its repair, stopped
 top-route-3 h  top            tree           -0.41     --         +3.89     --        not run    3,281 hold buffers
 top-route-3 h  top            global route   +0.14     0          -5.45     182       not run    one net over the notch
+top-route-3 h  top            global route   -123.6    -2,115.8   -5.45     0         not run    again, notch split kept
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and

@@ -221,3 +221,20 @@ top through grid cells without capacity. The notch split had run only
 before the first route; the stage now splits crossings again after each
 repair (``split_notch_crossings``), and run h's global route stage runs
 again with it.
+
+Run h's global route stage, run again with the split (commit 2f7db5d)
+split one net after the timing repair (none after the design repair),
+and left no overflow (M2 17.6%, M3 38.7%, M4 19.9%, M5 38.9%, M6 22.3%,
+M7 20.9% used). The repair's figures are as before (setup +0.14 ps after
+its setup pass, hold -5.45 ps with 68 hold buffers), but read afterwards in
+the functional constraints on the router's parasitics, setup is -123.6 ps
+(TNS -2,115.8 ps) at frame bank 1's address inputs (``addr_in[7]`` of both
+macros), hold -5.45 ps at ``core6_dsp_data[231]`` (an output to lane 6's
+port). The hold pass and the route after it cost those address paths
+about 124 ps; which of the two did it was not read. The congestion map of
+this stage is ``top-grt-h.png`` (written by ``flow/top/congestion.tcl``):
+the strips beside the frame banks run highest, and the stage's own count
+finds no grid cell over its capacity.
+
+Run h's detailed route started from this stage at 13 threads, with up to
+64 iterations; it had not finished when this record was written.

@@ -19,7 +19,10 @@ one pocket of hold buffers south of frame bank 1, and was cut off with its
 session, without a routed database. Run g (top-route-3) redraws the supply
 grid and hangs the memory clocks and clock gates on the tree by arrival, which
 removes that pocket at the tree stage; run h repeats it with the gates' reach
-kept at 60 um. Neither is routed in detail yet.
+kept at 60 um and has reached global route without overflow (congestion map
+below). Neither is routed in detail yet.
+
+![Run h's global route congestion (top-route-3)](runs/top-grt-h.png)
 
 RTL freeze is declared at commit b2cf4ad. Later RTL changes need a reason
 from a report, a review or a failing test.
@@ -44,7 +47,7 @@ are in `runs/`, with the run table in `runs/runs.rst`.
 | lane hold slack at FF | 0 or more | +1.9 ps routed | lane-route-1 |
 | top placed setup slack at SS | within 56 ps of zero | +1.9 ps | top-place-2 |
 | top setup and hold after the clock tree | 0 or more | -0.15 ps and +8.1 ps with estimated parasitics, 4,311 hold buffers (run e, lane views with the input slew budget); -0.41 ps and +3.89 ps, 3,281 hold buffers (run h) | top-route-2, top-route-3 |
-| top setup and hold at global route | 0 or more | -63.6 ps and -1.8 ps after repair on the router's parasitics (run c); +0.14 ps and -5.45 ps (run h, with 182 overflow on one net over the notch; its stage runs again) | top-route-1, top-route-3 |
+| top setup and hold at global route | 0 or more | -63.6 ps and -1.8 ps after repair on the router's parasitics (run c); -123.6 ps and -5.45 ps with no overflow (run h, frame bank 1's address; +0.14 ps before the hold pass) | top-route-1, top-route-3 |
 | SLVT share, lane | at most 28% | 4.9% routed | lane-route-1 |
 | SLVT share, top | at most 28% | 4.6% routed (run f) | top-route-2 |
 | lane utilization | 58% final | 61% routed | lane-route-1 |
@@ -79,9 +82,10 @@ Open (misses that sign-off or the own checks measured stand in
   to 193 violations in 20 iterations, 154 of them in a pocket of 636 hold
   buffers south of frame bank 1, and was cut off with its session
   (top-route-3); runs g and h remove that pocket at the tree stage (memory
-  clocks ahead of their registers), and run h's global route repairs setup
-  to +0.14 ps and hold to -5.45 ps on the router's parasitics, but left 182
-  overflow on one repair net over the notch, now split by the stage; no run since run
+  clocks ahead of their registers), and run h's global route stage, with
+  notch crossings now split after each repair, has no overflow and reads
+  -123.6 ps setup (frame bank 1's address) and -5.45 ps hold on the router's
+  parasitics; its detailed route had not finished at this commit; no run since run
   f has been routed in detail or signed off;
 - the top's timing on extracted parasitics (run f: -408.6 ps setup at SS on
   the frame store's gated write address into frame bank 1, -50.1 ps hold at
