@@ -405,6 +405,145 @@ puts "clock branches split at the notch: $split, clock nets still across: [lleng
 source flow/top/stitch.tcl
 estimate_parasitics -placement
 
+# clock edges
+# the limit is 60 ps at TT at every clock pin; run h's tree gave 62 register clock pins over it on
+# global-route parasitics, up to 111 ps, behind five buffers (BUFx8 leaves of 17 to 25 pins and a
+# BUFx12 of 12), and about as many pins read over 60 ps at SS on placement parasitics; so a tree
+# buffer whose loads see more than clock_slew_target at SS on placement parasitics takes the next
+# size up, until none does or the largest is reached, which leaves about 10 ps for routing
+set clock_slew_target [setting TOP_CLOCK_SLEW_TARGET 50.0]
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc clock_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+proc size_clock_buffers {block target sizes} {
+  set resized 0
+  set left {}
+  for {set round 0} {$round < [llength $sizes]} {incr round} {
+    set changed 0
+    set left {}
+    foreach inst [clock_tree_buffers $block] {
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      set net [[$inst findITerm Y] getNet]
+      if {$index < 0 || $net eq "NULL"} {
+        continue
+      }
+      set slew [clock_load_slew $net]
+      if {$slew <= $target} {
+        continue
+      }
+      if {$index == [llength $sizes] - 1} {
+        lappend left [format "%s %.1f ps" [$inst getName] $slew]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+    incr resized $changed
+    legalize
+    global_connect
+    estimate_parasitics -placement
+  }
+  puts "clock buffers sized up: $resized; still over [format %.0f $target] ps at the largest size: [llength $left] $left"
+}
+# a buffer still over the target at the largest size drives a long wire (run h: ring_clk's leaves up to
+# 221 ps at BUFx24, core_clk leaves up to 84 ps), so the loads that see the slow edge get a buffer of
+# their own at their centre, fed from the same net, and the sizes are taken again
+proc clock_tree_buffers {block} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] || [string match *_clock_buffer $name] ||
+        [string match notch_clock_* $name] || $name eq "lane_clock_root"} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+# the slow loads of a net are split in two along the longer side of their box when it is over 20 um
+# (run h: 22 clock gates on one leaf in two rows 20 um apart read 68 ps from a BUFx24 and one centre)
+proc clock_load_groups {loads} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 4 || max($width, $height) <= [ord::microns_to_dbu 20.0]} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+proc split_clock_loads {block target prefix} {
+  set split 0
+  foreach inst [clock_tree_buffers $block] {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[get_property [get_pins $name] slew_max] > $target} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $name $x $y]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    foreach group [clock_load_groups $loads] {
+      set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+      if {[llength $group] == 1} {
+        # a lone far load gets its buffer half way
+        lassign [$inst getLocation] driver_x driver_y
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+      }
+      set pins [lmap load $group { lindex $load 0 }]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $pins] \
+        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+        -buffer_name clkbuf_${prefix}_$split -net_name clknet_${prefix}_$split
+      # the tool appends a number to the names that it is given, so the new net is found from a load
+      set load [lindex $pins 0]
+      set slash [string last / $load]
+      set new_net [[[$block findInst [string range $load 0 [expr {$slash - 1}]]] findITerm [string range $load [expr {$slash + 1}] end]] getNet]
+      $new_net setSigType CLOCK
+      incr split
+    }
+  }
+  if {$split} {
+    legalize
+    global_connect
+    estimate_parasitics -placement
+  }
+  return $split
+}
+size_clock_buffers $block $clock_slew_target $clock_sizes
+foreach round {1 2 3} {
+  set split [split_clock_loads $block $clock_slew_target split${round}]
+  puts "clock nets split, round $round: $split"
+  if {!$split} {
+    break
+  }
+  size_clock_buffers $block $clock_slew_target $clock_sizes
+}
+
 file mkdir $build/reports
 set report $build/reports/cts.rpt
 report_clock_skew > $report

@@ -27,9 +27,15 @@ extracted $block routed
 
 # setup and hold repair on the routed database
 set_dont_touch [get_nets -regexp {core[0-7]_.*}]
+# a threshold swap keeps the cell's layout (the kit's three flavours share their pin shapes), so a cell
+# counts as changed only when its base master differs
+proc base_master {name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $name {} base
+  return $base
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 # the global router's layers as in the global route stage, M8 closed so that M7 stays open over the lanes
 set_routing_layers -signal M2-M8 -clock M4-M8
@@ -57,7 +63,25 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_input_delay 0 -clock core_clk [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# cells that the repairs left as they were are locked while the new and resized ones are legalized,
+# so that only those move and fewer routed nets lose their wires
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [base_master [lindex [dict get $before $name] 1]] eq [base_master [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
 legalize
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
 check_placement -verbose
 
 # every net on a new or moved cell loses its wires, since the router otherwise keeps stale ones
@@ -65,7 +89,8 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
+      && [base_master [lindex [dict get $before $name] 1]] eq [base_master [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -14,13 +14,19 @@ foreach inst [$block getInsts] {
     lappend lanes [$inst getBBox]
   }
 }
-set west_lane [tcl::mathfunc::max {*}[lmap box $lanes { $box xMax }]]
-set east_lane [tcl::mathfunc::min {*}[lmap box $lanes { $box xMin }]]
+# the lanes' outer edges, and the inner edges that face the middle column
+set outer_west [tcl::mathfunc::min {*}[lmap box $lanes { $box xMin }]]
+set outer_east [tcl::mathfunc::max {*}[lmap box $lanes { $box xMax }]]
+set middle [expr {($outer_west + $outer_east) / 2}]
+set west_lane [tcl::mathfunc::max {*}[lmap box $lanes { expr {[$box xMax] < $middle ? [$box xMax] : $outer_west} }]]
+set east_lane [tcl::mathfunc::min {*}[lmap box $lanes { expr {[$box xMin] > $middle ? [$box xMin] : $outer_east} }]]
 set reach [ord::microns_to_dbu 8.0]
 set below [ord::microns_to_dbu 10.0]
 set above [ord::microns_to_dbu 26.0]
-foreach {x0 x1} [list [expr {$west_lane + 0}] [expr {[$notch xMin] + $reach}] \
-    [expr {[$notch xMax] - $reach}] $east_lane] {
+# each mouth's box runs from the far column's outer lane edge to 8 um inside the notch, so that the two
+# together cover the whole core across, the gaps between lanes 1 and 2 and lanes 5 and 6 and the
+# column's 10 um below the notch floor included (as in every run so far)
+foreach {x0 x1} [list [expr {[$notch xMin] + $reach}] $outer_east $outer_west [expr {[$notch xMax] - $reach}]] {
   set mouth [odb::dbBlockage_create $block $x0 [expr {[$notch yMin] - $below}] $x1 [expr {[$notch yMin] + $above}]]
   $mouth setSoft
 }
@@ -34,7 +40,9 @@ set channel_density [setting TOP_CHANNEL_DENSITY 25]
 set channels {}
 if {$channel_density < 100} {
   set top_y [[$block getCoreArea] yMax]
-  foreach {x0 x1} [list $west_lane [$notch xMin] [$notch xMax] $east_lane] {
+  # each box runs from the notch to the far column's outer lane edge; over the notch and the lanes it
+  # changes nothing, and it also covers the gaps between the north lanes
+  foreach {x0 x1} [list [$notch xMin] $outer_east $outer_west [$notch xMax]] {
     set channel [odb::dbBlockage_create $block $x0 [expr {[$notch yMin] + $above}] $x1 $top_y]
     $channel setMaxDensity $channel_density
     lappend channels $channel
@@ -45,6 +53,36 @@ if {$channel_density < 100} {
 # the column's south half; partial blockages over them as over the channels (25% and 50%) made the
 # placer diverge once its timing-driven repair had run (GPL-0305), so the strips are left to the
 # routing reserve of the global route stage
+
+# mouths of the gaps between the south lanes
+# in runs f and h the detailed router's violations gathered where the gap between lanes 6 and 7 opens
+# into the strip beside frame bank 1 (x 193 to 212 um, y 76 to 102 um: 2,706 of run h's 5,238 after
+# its fourth iteration, on repair buffers' nets, the east arm's stages and the spawn flit chain), so
+# the placer sees the strip beside each such gap, 10 um above and below it, as partly full
+set mouth_density [setting TOP_MOUTH_DENSITY 40]
+set mouth_width [ord::microns_to_dbu 15.0]
+set mouth_margin [ord::microns_to_dbu 10.0]
+if {$mouth_density < 100} {
+  foreach column [list $west_lane $east_lane] {
+    set boxes [lsort -integer -index 1 [lmap box $lanes {
+      if {[$box xMax] != $column && [$box xMin] != $column} { continue }
+      list [$box yMin] [$box yMax]
+    }]]
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+      set gap_low [lindex $boxes [expr {$index - 1}] 1]
+      set gap_high [lindex $boxes $index 0]
+      if {$gap_high > [$notch yMin]} {
+        continue
+      }
+      set x0 [expr {$column == $west_lane ? $column : $column - $mouth_width}]
+      set mouth [odb::dbBlockage_create $block $x0 [expr {$gap_low - $mouth_margin}] \
+        [expr {$x0 + $mouth_width}] [expr {$gap_high + $mouth_margin}]]
+      $mouth setMaxDensity $mouth_density
+      lappend channels $mouth
+      puts "lane gap mouth at x [ord::dbu_to_microns $x0], y [ord::dbu_to_microns $gap_low] to [ord::dbu_to_microns $gap_high] um"
+    }
+  }
+}
 
 # routability inflation spread the top's logic into the arm channels, which only added traffic there
 global_placement -timing_driven -density 0.60

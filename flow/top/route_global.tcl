@@ -60,6 +60,17 @@ if {[setting TOP_GRT_REPAIR 1] && [info exists ::clock_tree_built]} {
   puts "notch buffers after repair_timing: [split_notch_crossings timing_]"
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+
+  # setup read +0.14 ps after its repair in run h, but -123.6 ps once the hold buffers had been
+  # legalized (cells moved up to 37 um) and routed again: a BUFx2 of the setup repair then drove
+  # 34.7 fF at 169 ps and its load took 263 ps on the way to frame bank 1's address; so setup is
+  # repaired once more by sizing and threshold swaps alone, which move no cell far, and routed again
+  estimate_parasitics -global_routing
+  puts "setup after the hold pass: [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_sizing.rpt
   check_placement -verbose
 }
 odb::dbObstruction_destroy $closed
