@@ -52,6 +52,10 @@ top-route-3 g  top            global route   -32.4     -258.5     -131.3    0   
 top-route-3 h  top            tree           -0.41     --         +3.89     --        not run    3,281 hold buffers
 top-route-3 h  top            global route   +0.14     0          -5.45     182       not run    one net over the notch
 top-route-3 h  top            global route   -123.6    -2,115.8   -5.45     0         not run    again, notch split kept
+top-route-4 h  top            detailed route -193.5    -8,933     -47.3     --        1,739      37,291 cells, GDS
+top-signoff-3  top            sign-off       -193.5    -8,933     -47.3     --        10 rules   not finished (clocks)
+top-route-4 j  top            tree           -5.27     -10.44     -2.76     --        not run    3,317 hold buffers
+top-route-4 j  top            global route   -2.97     -2.98      -13.89    0         not run    2 hold buffers
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
@@ -59,7 +63,8 @@ mutants-2 (in ``mutants-1.rst``), lane-route-1, top-cts-1, top-place-2,
 bench-2 and bench-3 (with their coverage and mutants), top-grt-1 (runs cts-2, a, f, g1 and g2), checks-1, lane-signoff-1 to lane-signoff-4 (in ``lane-signoff-1.rst``), top-grt-2 (runs h, b, c, d, e, e3 and f, with checks-2), top-route-1 (runs b
 and c, with lane-signoff-5, top-signoff-1 and checks-3), top-route-2 (runs d,
 d2, e and f, with checks-4, checks-5 and top-signoff-2), top-route-3 (run e's
-detailed route, the grid variants and run g). Run d's global route
+detailed route, the grid variants and run g), top-route-4 (run h's detailed
+route and top-signoff-3, the lane-gap mouth, clock edges, runs i and j). Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are
 after an unfinished repair; top-place-2's slack after global route is
