@@ -2,7 +2,7 @@
 # The kit's low, regular and super-low threshold flavours of a cell have the same outline, pins and metal
 # obstructions (all 212 cells of its three cell LEFs compared: only the threshold implant layers differ),
 # so a swap keeps every placement and every wire; the routed database needs no new route, only a new
-# GDS. The buffer-based ECO (eco.tcl) rerouted every net over the existing wires at the top, so it is
+# GDS. This session chooses the swaps; eco_apply.tcl makes them on the routed database. The buffer-based ECO (eco.tcl) rerouted every net over the existing wires at the top, so it is
 # not the stage's default.
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -36,6 +36,11 @@ proc worst {kind} {
 proc violations {kind} {
   return [llength [find_timing_paths -path_delay $kind -slack_max 0 -group_path_count 100000 \
     -endpoint_path_count 1]]
+}
+# the masters as routed, by database name
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 note "routed: setup [worst max] ps on [violations max] endpoints, hold [worst min] ps on [violations min] endpoints"
 
@@ -143,4 +148,20 @@ foreach kind {max min} {
   }
 }
 close $report
-write_db $build/5_3_eco.odb
+
+# extraction drops the router's patches from the database (the finish stage writes its database
+# before extracting for that reason; run j's first pass through this stage wrote its database after
+# extraction, and sign-off then read 8,149 corner-spacing items and 23,326 V1 enclosure misses), so
+# this session writes only the swaps, and eco_apply.tcl makes them on the routed database
+set handle [open $build/eco_swaps.tsv w]
+set swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+    puts $handle "$name\t$master"
+    incr swaps
+  }
+}
+close $handle
+puts "eco: $swaps cells swapped, listed in $build/eco_swaps.tsv"

@@ -80,10 +80,11 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_route_global.odb flow/top/route_detail.
 # every net over the existing wires at the top (runs c and h);
 # TOP_ECO=0: the routed database goes to the finish stage unchanged
 TOP_ECO ?= swap
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/top/eco.tcl flow/top/eco_swap.tcl
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/top/eco.tcl flow/top/eco_swap.tcl flow/top/eco_apply.tcl
 ifeq ($(TOP_ECO),swap)
 	mkdir -p $(TOP_DIR)/logs && NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit \
 	  -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/logs/5_3_eco.log flow/top/eco_swap.tcl
+	$(OPENROAD) -log $(TOP_DIR)/logs/5_3_apply.log flow/top/eco_apply.tcl
 else ifeq ($(TOP_ECO),1)
 	mkdir -p $(TOP_DIR)/logs && NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit \
 	  -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/logs/5_3_eco.log flow/top/eco.tcl
