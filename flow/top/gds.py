@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -20,8 +21,30 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
 
+# the router ends some wires with a stub shorter than the wire's half width and no extension, as in
+# "( 70680 * ) ( 70677 * 0 )"; klayout joins such a stub to the segment before it ("Joining path ...
+# short-edged"), which then loses that segment's own extension, and sign-off found those ends
+# missing from run j's stream (3 on M2); the stub lies inside the extension, so it is left out
+def drop_stubs(text):
+    count = [0]
+    def stub(match):
+        if abs(int(match.group(1)) - int(match.group(3))) < 9:
+            count[0] += 1
+            return match.group(0)[:match.start(2) - match.start(0)]
+        return match.group(0)
+    text = re.sub(r"\( (\d+) \* \)(\s+)\( (\d+) \* 0 \)", stub, text)
+    text = re.sub(r"\( \* (\d+) \)(\s+)\( \* (\d+) 0 \)", stub, text)
+    return text, count[0]
+
+with open(os.path.join(build, "final.def")) as handle:
+    text, stubs = drop_stubs(handle.read())
+stream_def = os.path.join(build, "final.stream.def")
+with open(stream_def, "w") as handle:
+    handle.write(text)
+print("wire stubs inside an extension left out: %d" % stubs)
+
 layout = pya.Layout()
-layout.read(os.path.join(build, "final.def"), options)
+layout.read(stream_def, options)
 top_index = layout.cell(design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
