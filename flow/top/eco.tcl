@@ -1,7 +1,11 @@
-# ECO stage, run only with TOP_ECO=1
+# ECO stage with hold buffers and an incremental route, run only with TOP_ECO=1 (the default ECO stage
+# is eco_swap.tcl)
 # on run c's routed database the repairs ran (setup from -83.1 ps to +0.6 ps by sizing, 209 hold
 # buffers), but the detailed route that follows rerouted every net that has a guide over the
-# existing wires, 2.3 million violations in its first iteration, so the stage is not in the flow
+# existing wires, 2.3 million violations in its first iteration, so the stage is not in the flow;
+# on run h's (441 hold buffers, 934 nets rerouted) the same: 780,692 violations at 20% of the first
+# iteration, and again so with the saved guides put back on the 8 untouched nets whose guides the
+# incremental global route had changed, so the guides are not the cause
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
