@@ -116,3 +116,71 @@ proc delay_lanes {lead} {
     estimate_parasitics -placement
   }
 }
+
+# lane clocks against the lanes' port windows, on the router's parasitics
+# a lane's core ports join its pins by bare stubs, so its hold at its ports in and out is set by its
+# clock's arrival alone; in run j each lane had 28 to 36 ps between the two at FF, centred near the
+# same arrival for every lane, while the arrivals spread by 48 ps at global route (57 ps routed):
+# lanes 0, 2, 3, 6 and 7 came early (port outputs missed hold) and lane 4 late (port inputs missed),
+# through the tree stage's load splitting and its way round the notch, which the placement parasitics
+# of the tree repair's balance don't see
+proc worst_hold {args} {
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay min {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+# how much later (ps) a lane's clock should come to centre its window; negative: earlier
+proc lane_window_shift {lane} {
+  set n [string range $lane 6 end]
+  set inputs [get_ports -quiet "core${n}_*" -filter "direction == input"]
+  set outputs [get_ports -quiet "core${n}_*" -filter "direction == output"]
+  set port_in [worst_hold -from $inputs -to [get_pins $lane/*]]
+  set port_out [worst_hold -from [get_cells $lane] -to $outputs]
+  return [list [expr {($port_in - $port_out) / 2.0}] $port_in $port_out]
+}
+# lanes that should come later get delay buffers at their clock pins, as many at once as the shift
+# asks for; one BUFx4 there moved lane 0's port-in hold by -14.5 ps and its port-out hold by +27.9 ps
+# at FF (the lane's own tree sees the weaker edge), about 21 ps of shift a stage; each round is
+# routed incrementally and measured again
+# a lane that should come earlier is left: moving the registers' root later instead (a BUFx12 above
+# clkbuf_regs_0_core_clk, about 13 ps a stage) took frame bank 0's address setup from -3 to -74 ps
+# on run j's global route stage, since the memories' clocks don't come through that root, and a
+# tolerance below half a step made lane 4 swing between the two (probe on run j, 25 buffers)
+proc balance_lane_windows {{step 21.0} {rounds 3}} {
+  set block [ord::get_db_block]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "csu_lane"} { lappend lanes [$inst getName] }
+  }
+  set lanes [lsort $lanes]
+  set added 0
+  # insert_buffer places a new cell through the legalizer while an incremental route is open, and
+  # crashed there (Opendp::pointOffMacro) with the legalizer not yet set up in the session
+  legalize
+  for {set round 0} {$round < $rounds} {incr round} {
+    set inserted 0
+    global_route -start_incremental
+    foreach lane $lanes {
+      lassign [lane_window_shift $lane] shift port_in port_out
+      set stages [expr {int(round($shift / $step))}]
+      puts [format "lane window, round %d: %s port in %.1f ps, port out %.1f ps, shift %+.1f ps, %d stages" \
+        $round $lane $port_in $port_out $shift [expr {max($stages, 0)}]]
+      lassign [[[$block findInst $lane] findITerm core_clk] getAvgXY] found x y
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $lane/core_clk] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${lane}_window_delay_${round}_$stage -net_name ${lane}_window_delay_${round}_$stage
+        incr inserted
+      }
+    }
+    legalize
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    incr added $inserted
+    if {!$inserted} { break }
+  }
+  puts "lane window buffers: $added"
+  return $added
+}

@@ -71,6 +71,16 @@ if {[setting TOP_GRT_REPAIR 1] && [info exists ::clock_tree_built]} {
   global_route -start_incremental
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_sizing.rpt
+
+  # lane clocks centred in their port windows (flow/top/clock_balance.tcl): tried on run j's stage,
+  # one or two BUFx4 at the clock pins of lanes 0, 2, 3, 6 and 7 (9 in all) took their port holds
+  # from as low as -13.9 ps to at least +6.8 ps, with setup unchanged at -2.97 ps; lane 4, which
+  # comes late, is left (-7.2 ps)
+  if {[setting TOP_LANE_WINDOWS 1]} {
+    source flow/top/clock_balance.tcl
+    estimate_parasitics -global_routing
+    balance_lane_windows
+  }
   check_placement -verbose
 }
 odb::dbObstruction_destroy $closed
