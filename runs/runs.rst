@@ -56,6 +56,10 @@ top-route-4 h  top            detailed route -193.5    -8,933     -47.3     --  
 top-signoff-3  top            sign-off       -193.5    -8,933     -47.3     --        10 rules   not finished (clocks)
 top-route-4 j  top            tree           -5.27     -10.44     -2.76     --        not run    3,317 hold buffers
 top-route-4 j  top            global route   -2.97     -2.98      -13.89    0         not run    2 hold buffers
+top-route-5 j  top            detailed route -82.1     --         -21.3     --        55         13 iterations
+top-route-5 j  top            ECO, GDS       -49.8     -163.3     -21.3     --        55         38,095 cells, 6.4% SLVT
+top-signoff-4  top            sign-off       -49.8     -159.5     -25.1     --        8 rules    first ECO pass, no patches
+top-signoff-5  top            sign-off       -49.8     -159.5     -25.1     --        1 rule     SIGNOFF OPEN
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
@@ -64,7 +68,9 @@ bench-2 and bench-3 (with their coverage and mutants), top-grt-1 (runs cts-2, a,
 and c, with lane-signoff-5, top-signoff-1 and checks-3), top-route-2 (runs d,
 d2, e and f, with checks-4, checks-5 and top-signoff-2), top-route-3 (run e's
 detailed route, the grid variants and run g), top-route-4 (run h's detailed
-route and top-signoff-3, the lane-gap mouth, clock edges, runs i and j). Run d's global route
+route and top-signoff-3, the lane-gap mouth, clock edges, runs i and j), top-route-5 (run j's
+detailed route, the threshold-swap ECO stage, top-signoff-4 and top-signoff-5, lane clock windows,
+run k). Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are
 after an unfinished repair; top-place-2's slack after global route is

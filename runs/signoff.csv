@@ -22,16 +22,16 @@ csu_top,bench_cycles,14462
 csu_top,bench_dispatch_permille,999
 csu_top,bench_idle_latency_cycles,14
 csu_top,bench_workload_end_ns,6886
-csu_top,cell_area_um2,5036.06
+csu_top,cell_area_um2,5113.95
 csu_top,core_area_um2,97170
 csu_top,die_area_um2,99893.8
 csu_top,excepted_endpoints,528
 csu_top,exceptions,12
-csu_top,hold_slack_ns,-0.050147
+csu_top,hold_slack_ns,-0.025068
 csu_top,max_delays_ns,1.111
 csu_top,period_ns,1.111
-csu_top,power_mw,137.372
-csu_top,setup_slack_ns,-0.408645
+csu_top,power_mw,138.45
+csu_top,setup_slack_ns,-0.049769
 csu_top,synth_cells,26670
 csu_top,timed_endpoints,71628
-csu_top,wire_length_um,760015
+csu_top,wire_length_um,768727
