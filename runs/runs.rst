@@ -58,7 +58,7 @@ top-route-4 j  top            tree           -5.27     -10.44     -2.76     --  
 top-route-4 j  top            global route   -2.97     -2.98      -13.89    0         not run    2 hold buffers
 top-route-5 j  top            detailed route -82.1     --         -21.3     --        55         13 iterations
 top-route-5 j  top            ECO, GDS       -49.8     -163.3     -21.3     --        55         38,095 cells, 6.4% SLVT
-top-signoff-4  top            sign-off       -49.8     -159.5     -25.1     --        8 rules    first ECO pass, no patches
+top-signoff-4  top            sign-off       -49.8     -159.5     -25.1     --        7 rules    first ECO pass, no patches
 top-signoff-5  top            sign-off       -49.8     -159.5     -25.1     --        1 rule     SIGNOFF OPEN
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 

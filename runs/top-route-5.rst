@@ -1,9 +1,11 @@
-top-route-5: run j routed in detail, the threshold-swap ECO stage and top-signoff-4
-==================================================================================
+top-route-5: run j routed in detail, the threshold-swap ECO stage, top-signoff-4 and -5
+=======================================================================================
 
 Run j's global route stage (top-route-4) was routed in detail at 13
 threads, passed through a new ECO stage of threshold swaps, finished,
-streamed and signed off whole (top-signoff-4). Beside it, at 2 threads,
+streamed and signed off whole (top-signoff-4); a fault in that ECO pass
+was fixed, and the pass, finish, stream and a whole sign-off (top-signoff-5)
+were run again. Beside it, at 2 threads,
 the buffer-based ECO stage was tried again on run h's routed database, the
 swap stage was tried first on run h's, and run j's hold misses and lane
 clock arrivals were read. The netlist, lane and lane views are those of
@@ -50,7 +52,7 @@ to 208.7 um beside the east ones): 50 of run h's last 1,739 items (59 in
 top-signoff-3) and 19 of run j's 55, each place counted about twice (once
 against the strap's net, once against the lane). Read on run h's
 ``final.def`` (net ``net13001`` to ``u_lane3/frd_data[86]``): the net runs
-north on M7 at x 79.376 um, over the lane, drops through V6 there onto M6
+on M7 at x 79.376 um over the lane from y 84.9 um, drops through V6 onto M6
 at y 52.112 um and runs east on M6 to x 79.932 um, where V5 and M5 take it
 down to the lane's M4 pin at the edge. The lane's LEF gives its VDD straps
 on M6 from x 0.54 to 77.382 um of the lane (79.542 um at the top), 0.288 um
@@ -143,10 +145,11 @@ middle of that window lies near 230 ps of clock arrival at FF for every
 lane; the routed arrivals spread from 206 to 263 ps. Lane 4's clock comes
 through two buffers that the tree stage's load splitting added
 (``clkbuf_split1_116152``, ``clkbuf_split2_1416175``); at the tree repair's
-balance on placement parasitics the lanes led the registers' mean by 31 to
-58 ps (lane 4 by 31), a 27 ps spread, and routing widened it. A later run
-balances the lanes' clock pins to one arrival after the global route, on
-the router's parasitics, where lane 4's way round the notch is seen.
+balance on placement parasitics the lanes led the registers' mean by 31.0
+to 54.6 ps (lane 4 by 31.0), a 24 ps spread, and routing widened it. The
+global route stage now balances the lanes against their port windows on
+the router's parasitics, where the routed pattern already shows (the last
+section).
 
 Slew
 ~~~~
@@ -191,9 +194,10 @@ rtl, exceptions, constrained, sdc, levels, goals), 7 open:
 - routing: 36,534 items, 28,323 of them Min Area (M2 to M6) and 8,149
   Corner Spacing (M2 to M7), about 60 others (18 M6 shorts at the lane
   edges, M3 shorts and spacing);
-- drc: 8 rules, among them V1.M2.EN.2 (23,326), M3.S.6 (2,826) and M2.S.6
-  (761), spread over the die, M6.AUX.3 (16 M6 bends at x 79.54 um, the lane
-  edge) and the 3 wire ends missing from the GDS;
+- drc: 7 rules, V1.M2.EN.2 (23,326), M3.S.6 (2,826), M2.S.6 (761),
+  V1.S.3 (13), M4.S.2 (4) and M2.S.2 (1), spread over the die, and
+  M6.AUX.3 (16 M6 bends at the lanes' edges), besides the 3 wire ends
+  missing from the GDS;
 - lvs: 7 shorts (47 in run h) and the same 3 missing wire ends;
 - slack: setup -49.8 ps at SS (``u_frame_store.write_valid`` to
   ``u_frame_bank0_high`` ``addr_in[0]``, 10 endpoints), hold -25.1 ps at FF
@@ -266,8 +270,8 @@ arrive at 200 to 249 ps at FF (routed: 206 to 263 ps).
   later (a BUFx12 above ``clkbuf_regs_0_core_clk``), with a tolerance of
   4 ps. Lane 4 swung between the two sides in 13 ps steps, 25 buffers went
   in, and setup fell from -2.97 to -74.0 ps at frame bank 0's address
-  (the memories' clocks don't come through that root) and hold to -39.3
-  ps. Dropped.
+  (which reads as the memories' clocks not coming through that root; not
+  traced) and hold to -39.3 ps. Dropped.
 - Second form (committed): only lanes that should come later get BUFx4
   stages at their clock pin, round(shift / 21 ps) at once (one stage moved
   lane 0's port-in hold by -14.5 ps and its port-out hold by +27.9 ps), up

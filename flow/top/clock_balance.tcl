@@ -146,7 +146,7 @@ proc lane_window_shift {lane} {
 # routed incrementally and measured again
 # a lane that should come earlier is left: moving the registers' root later instead (a BUFx12 above
 # clkbuf_regs_0_core_clk, about 13 ps a stage) took frame bank 0's address setup from -3 to -74 ps
-# on run j's global route stage, since the memories' clocks don't come through that root, and a
+# on run j's global route stage (read as the memories' clocks not coming through that root), and a
 # tolerance below half a step made lane 4 swing between the two (probe on run j, 25 buffers)
 proc balance_lane_windows {{step 21.0} {rounds 3}} {
   set block [ord::get_db_block]
