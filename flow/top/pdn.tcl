@@ -21,9 +21,15 @@ set_voltage_domain -power VDD -ground VSS
 # with M7 at twice the density as well 1.29% and 1.22%; M5 straps twice as wide at the old pitch
 # gave only 1.66%, and wider M9 straps nothing, so the rails' way to a strap is what counts
 # M5 at 2.7 um takes 10.7% of the layer's tracks (5.3% before), M7 at 4.8 um 25% (19% before)
+# the M5 straps stand at 5.4 um again, as in the lane: each strap takes the rails up through a via
+# stack at every row, and at 2.7 um those stacks held one M3 column in every 1.35 um, where the
+# detailed router's shorts and end-of-line items to VDD and VSS gathered; on run s's tree stage,
+# global route left 20 overflow at 2.7 um and none at 5.4 um, and the first detailed route iteration
+# 59,839 violations against 42,929 (22,132 after the second); the worst drop is at the spawn
+# memories, whose straps are their own grid's below
 set rail_width 0.018
 set m5_width [setting TOP_M5_WIDTH 0.12]
-set m5_pitch [setting TOP_M5_PITCH 2.7]
+set m5_pitch [setting TOP_M5_PITCH 5.4]
 set m6_width [setting TOP_M6_WIDTH 0.544]
 set m6_pitch 8.64
 set m7_width 0.544

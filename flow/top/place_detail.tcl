@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 puts "cells moved out of the notch: $moved"
 
-detailed_placement
+legalize
 
 # cells taken out of the notch can leave new nets across it
 source flow/top/notch.tcl
@@ -47,7 +47,7 @@ if {[setting TOP_EARLY_SPLIT 1]} {
   set buffered [split_notch_crossings placed_]
   puts "notch buffers after legalizing: $buffered"
   if {$buffered} {
-    detailed_placement
+    legalize
   }
 }
 

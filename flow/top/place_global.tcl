@@ -84,11 +84,51 @@ if {$mouth_density < 100} {
   }
 }
 
+# strips beside the frame banks
+# the detailed router's violations gathered in the 10.5 um gaps that each bank pair's pins face and
+# in the strips between the outer banks and the lanes (runs r and s: 0.60 of the gaps' area in cells
+# and about 640 cell pins per 25 um2 at global route, against 0.39 below the banks), so the placer sees
+# them as partly full and the frame store's logic takes room below the banks as well; off by default,
+# since at 40% the placer diverged (trial p7)
+set bank_density [setting TOP_BANK_DENSITY 100]
+if {$bank_density < 100} {
+  set banks [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} { continue }
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  set strips [list [list $west_lane [lindex $banks 0 0]] [list [lindex $banks end 2] $east_lane]]
+  for {set index 1} {$index < [llength $banks]} {incr index} {
+    set gap_low [lindex $banks [expr {$index - 1}] 2]
+    set gap_high [lindex $banks $index 0]
+    if {$gap_high - $gap_low > [ord::microns_to_dbu 5.0]} {
+      lappend strips [list $gap_low $gap_high]
+    }
+  }
+  set y0 [tcl::mathfunc::min {*}[lmap bank $banks { lindex $bank 1 }]]
+  set y1 [tcl::mathfunc::max {*}[lmap bank $banks { lindex $bank 3 }]]
+  foreach strip $strips {
+    lassign $strip x0 x1
+    set box [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $box setMaxDensity $bank_density
+    lappend channels $box
+    puts "frame bank strip x [ord::dbu_to_microns $x0] to [ord::dbu_to_microns $x1] um at $bank_density%"
+  }
+}
+
 # routability inflation spread the top's logic into the arm channels, which only added traffic there
 # the middle column of the notch that is one third of the north edge leaves the top's logic 15% less
 # room than before, and at a target of 0.60 the placer diverged after its timing-driven repair
 # (GPL-0305, run p)
-global_placement -timing_driven -density 0.65
+# TOP_GPL_KEEP_RESIZE 0 makes the timing-driven passes' repairs virtual: the placer then converged at
+# 0.65 (trial p1), but at 0.55, with a site of padding a side, or with the bank strips at 40% it
+# diverged near 22% overflow as before (trials p3, p4 and p7), and repair at placement read -262 ps
+# against run s's -172 ps, so the default keeps the repairs
+set gpl_args [list -density [setting TOP_GPL_DENSITY 0.65]]
+if {[setting TOP_GPL_TIMING 1]} { lappend gpl_args -timing_driven }
+if {[setting TOP_GPL_KEEP_RESIZE ""] ne ""} { lappend gpl_args -keep_resize_below_overflow [setting TOP_GPL_KEEP_RESIZE ""] }
+puts "global_placement $gpl_args"
+global_placement {*}$gpl_args
 foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }
