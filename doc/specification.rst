@@ -936,12 +936,16 @@ trunk and the tree of the top's own registers.
 The lane trunk is an H of BUFx16f buffers, built so that every lane's clock
 pin sees the same cells and nearly the same wire. A centre buffer stands
 midway between the channels at the lanes' mean pin height. It drives one
-buffer in each channel, 3 um off the lanes' inner edges, and each of these
+buffer in each channel, 7 um off the lanes' inner edges, and each of these
 drives one buffer at the middle of each pair of lanes (lanes 0 and 1, lanes
 2 and 3, and their mirror images in the east arm). A BUFx12 0.5 um beside
 each lane's clock pin ends the trunk, so that a detour of the router stays
-behind a buffer and away from the lane pin. Every segment longer than 40 um
-gets evenly spaced BUFx16f repeaters.
+behind a buffer and away from the lane pin. Every segment longer than 20 um
+gets evenly spaced BUFx16f repeaters. With 40 um segments the global router
+sent the branch to lanes 6 and 7 round detours of up to 260 um through the
+strip beside the frame banks, whose vertical layers run near capacity, and
+lane 6's clock came 117 ps late (run t); with 20 um segments the longest
+detour was 25 um, for about 120 ps more insertion delay (top-route-9).
 
 The tree builder makes the tree of the top's registers and clock gates with
 BUFx4 to BUFx12 buffers at most 40 um apart. Before it runs, the lanes' and
@@ -1019,7 +1023,7 @@ lane  M5         vertical, 0.12 um, a VDD and VSS pair every 5.4 um
 lane  M6         horizontal, 0.288 um, a pair every 5.4 um, which are the
                  lane's supply pins
 top   M1, M2     rails on the rows, 0.018 um
-top   M5         vertical, 0.12 um, a pair every 2.7 um, outside the
+top   M5         vertical, 0.12 um, a pair every 5.4 um, outside the
                  lanes and macros
 top   M5, macros vertical, 0.408 um, a pair every 2.4 um (1.2 um over the
                  spawn buffers), on the macros' M4 rails
@@ -1043,6 +1047,17 @@ is at these macros, where most of what the mesh leaves lies in their M4
 rails and those vias, and in the project's IR model on run j's tree stage
 the closer straps took it from 1.37% to 1.26% on VDD and from 1.29% to
 1.17% on VSS (top-route-6). No routed top has this grid yet.
+
+The top's M5 straps outside the macros stood at 2.7 um from run h to run s.
+Each strap takes the rails up through a via stack at every row, and at that
+pitch the stacks held one M3 column in every 1.35 um, where the detailed
+router's shorts and end-of-line items to VDD and VSS gathered. At 5.4 um,
+as in the lane, run s's tree stage left no global route overflow (20 at 2.7
+um) and 42,929 violations after the first detailed route iteration (59,839),
+at the price of drop: the project's IR model at 1.25 times the peak read
+2.085% VDD and 2.213% VSS on the top against 1.707% and 1.614% (top-route-9),
+within the top's 2.25%, now worst at the spawn memories' clock buffers and
+in the frame bank 0 gap.
 
 Peak power is estimated at 150 mW at the typical corner (1.82 W/mm2 over the
 die less the notch), with the macros at 26.8 mW at full activity. Spread by

@@ -178,7 +178,13 @@ foreach side {west east} x [list $west_x $east_x] {
 # a segment longer than the reach of one trunk buffer gets evenly spaced repeaters, the same number
 # on every branch of one level; on the fitted clock wire, 2.3 times as resistive as the kit's M5,
 # a 40 um segment after a BUFx16f takes about 9 ps and leaves a 32 ps edge at the slow corner
-set trunk_reach [ord::microns_to_dbu $clock_reach]
+# the lane trunk's repeaters stand 20 um apart: with the M5 straps at 5.4 um, the global router sent
+# the 30 um segments down the east arm's strip beside the frame banks round detours of up to 260 um
+# (runs t and e1: lane 6's clock 117 ps late at global route, which the window step cannot take
+# back), since the strip's vertical layers run near their capacity; with 20 um segments the longest
+# detour was 25 um and the lanes' windows wanted shifts of +12.9 to +17.4 ps (run v), at the price
+# of about 120 ps more insertion delay at the lanes and the registers' mean
+set trunk_reach [ord::microns_to_dbu [setting TOP_LANE_TRUNK_REACH 20.0]]
 foreach {driver load} $branches {
   lassign [$driver getLocation] x0 y0
   lassign [$load getLocation] x1 y1
