@@ -85,6 +85,12 @@ top-route-8 r  top            global route   -0.16     -0.16      -56.53    11  
 top-route-8 r  top            detailed route --        --         --        --        40,938     3 iterations, stopped
 top-route-8 s  top            tree           +0.01     0          -5.56     --        not run    2,869 hold buf., 17 min
 top-route-8 s  top            global route   +0.60     0          -4.51     16        not run    lane 6 inputs; 33 min
+top-route-9 e1 top            global route   --        --         --        0         not run    grid 5.4 um, no repairs
+top-route-9 e1 top            detailed route --        --         --        --        10,855     4 iterations, stopped
+top-route-9 t  top            tree           +0.04     0          -7.41     --        not run    2,750 hold buf., 12.5 min
+top-route-9 t  top            global route   --        --         -109.94   --        not run    lane 6 late, stopped
+top-route-9 v  top            tree           +0.01     0          -17.29    --        not run    3,046 hold buf., 17 min
+top-route-9 v  top            global route   -36.29    -73.5      +6.18     0         not run    lanes within 4.3 ps; 28 min
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
@@ -99,7 +105,7 @@ run k), top-route-6 (runs m, n and jb, the port register balance, the grid study
 mutants-5 (one record, with the CI timing), lane-route-2 (lanes a to c and
 lane-signoff-6 to lane-signoff-8), top-route-7 (runs p and q on the new
 outline), bist-netlist-1, ir-maps-1, top-route-8 (run r and its trials, run
-s). Wall times in the last column are of the stage named, at the
+s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v). Wall times in the last column are of the stage named, at the
 thread counts of the records. Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are

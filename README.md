@@ -13,7 +13,7 @@ lane-signoff-8). The top on its final outline has not been routed in detail,
 and the top of record for sign-off is still run j on an earlier outline
 (SIGNOFF OPEN, top-signoff-5).
 
-![Run s on the final outline at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-8)](runs/top-grt-s.png)
+![Run v on the final outline at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-9)](runs/top-grt-v.png)
 
 ## Targets and results
 
@@ -36,12 +36,12 @@ a row says otherwise.
 | lane outline | at most 6,450 um2, 58% (57 to 59%) | 6,400.2 um2, 58.5% routed | lane-route-2 |
 | top bounding box, notch | at most 101,000 um2, the middle third of the north edge | 99,165 um2, exactly the middle third | top-route-7, top-route-8 |
 | lane setup and hold, routed | 0 or more | +13.4 ps and +1.83 ps | lane-route-2 (lane c) |
-| top setup and hold after the tree | 0 or more | +0.01 ps and -5.56 ps | top-route-8 (run s), cf54ed0 |
-| top setup and hold at global route | 0 or more | +0.60 ps and -4.51 ps (lane 6's core inputs) | top-route-8 (run s), cf54ed0 |
-| top global route overflow | none | 16 | top-route-8 (run s), cf54ed0 |
+| top setup and hold after the tree | 0 or more | +0.01 ps and -17.29 ps (lane 3's core input) | top-route-9 (run v), abfb469 |
+| top setup and hold at global route | 0 or more | -36.29 ps (`scan_in[14]` to lane 7) and +6.18 ps | top-route-9 (run v), abfb469 |
+| top global route overflow | none | 0 | top-route-9 (run v), abfb469 |
 | top detailed route violations | none | 40,938 after three iterations, stopped (run r); 55 on the old outline (run j) | top-route-8, top-route-5 |
 | top setup and hold, extracted | 0 or more | not routed on the new outline; -49.8 ps and -25.1 ps on the old (run j) | top-signoff-5 |
-| static IR drop at 1.25 times the peak | 0.75% lane, 2.25% top, 3% in all | lane 0.202% and 0.229%, top 1.745% and 1.643% (run j), sums 1.947% and 1.871% (VDD, VSS; estimates) | ir-maps-1, 2c895d7 |
+| static IR drop at 1.25 times the peak | 0.75% lane, 2.25% top, 3% in all | lane 0.202% and 0.229% (lane c), top 2.085% and 2.213% on the 5.4 um grid (trial e1, global route, estimated wires), sums 2.287% and 2.441% (VDD, VSS; estimates) | ir-maps-1, top-route-9 |
 | sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-8 |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN on the old outline: routing, DRC, LVS, slack, slew, clocks and IR | top-signoff-5 |
 
@@ -60,22 +60,25 @@ peak; the own checks, each seen to fail on a bad input; the hand-off target;
 CI.
 
 Open (each miss of sign-off or of an own check stands in `signoff/pending`):
-- No top on the final outline is routed in detail. Run s (top-route-8)
-  ends its global route stage at +0.60 ps of setup, -4.51 ps of hold at
-  lane 6's core inputs and 16 overflow, with M7 closed over the lanes and
-  the trunk 7 um off them. The receive port's 256 flit registers come 59
-  ps after the registers' mean there, over sign-off's 55.6 ps, because run
-  s rehung their clock gate last; the order now committed (commit b982b53)
-  leaves that gate 13.8 ps late at placement in a scratch session, and no
-  run has used it yet. Run r, the same placement with the trunk 3 um off the
-  lanes, clocked lanes 6 and 7 late after a detour of the trunk (hold -56.5
-  ps). Its detailed route, started to read the router on this outline, met
-  72,172 violations in the first iteration and 40,938 in the third, most
-  of them in the middle column below the notch, and was stopped: the routing reserve that clears global route leaves the detailed
-  router too little room there.
-- Global placement of the top does not converge. It reverts to a snapshot
-  at 19.4% overflow after its second timing-driven pass, and three other
-  settings diverged as well (top-route-8).
+- No top on the final outline is routed in detail yet. Run v (top-route-9:
+  run r's placement, the top's M5 straps at 5.4 um as in the lane, the
+  lane trunk's repeaters every 20 um) ends its global route stage with no
+  overflow, +6.18 ps of hold and -36.29 ps of setup (`scan_in[14]` to lane
+  7's scan input, timed at the functional period), every lane within 4.3 ps
+  of the middle of its port window and the port registers within 35.2 ps
+  of the mean. Its detailed route runs at 14 threads; see top-route-9.
+  The M5 straps at 2.7 um held a via stack in every 1.35 um of M3, where
+  the router's shorts to the supplies gathered; the detailed route of the
+  same tree stage fell from 59,839 to 42,929 violations in the first
+  iteration with the straps at 5.4 um, and to 10,855 in the fourth (trial
+  e1d, stopped), at the price of drop (see the IR item below). Most of the
+  rest lie in the strips beside the frame banks, whose vertical layers run
+  at 84% to 94% of capacity; 1,054 of the 4,284 cells in the bank 0 gap are
+  hold buffers for a 75 ps skew between the spawn-in head and the frame
+  store's write register, not yet changed.
+- Global placement of the top reverts to a snapshot at 19.4% overflow. A
+  slower density penalty (phi 1.02) converges at 0.55, but that placement
+  overflowed global route 1,764 times (run u), so the default stays.
 - The top of record for sign-off is still run j on the old outline
   (top-signoff-5, SIGNOFF OPEN): routing (55 items), DRC (1 rule), LVS (7
   shorts), slack (-49.8 ps setup, -25.1 ps hold), slew, clocks and IR. Its
@@ -88,7 +91,11 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
 - Mutants: one control-logic survivor is argued equivalent without a proof
   and one (the BIST in-flight flag's last compare) is not caught, since the
   specification's BIST length range contains it (mutants-2).
-- IR figures rest on estimated macro power, and the top's on run j.
+- IR figures rest on estimated macro power. The top's model figure on the
+  5.4 um grid (2.085% VDD, 2.213% VSS at 1.25 times the peak) is of a
+  global route database, and sign-off's IR at the workload's power, which
+  read run j 1.869% against 1.8% on the 2.7 um grid, is expected to miss by
+  more on this grid.
 
 ## Building and testing
 
