@@ -177,6 +177,10 @@ Figure                                              Run    Value                
 registers' mean after the tree, SS                  j      592.7 ps                top-route-7
 registers' mean after the tree, SS                  p      662.3 ps                top-route-7
 registers' mean at global route, SS                 j      642.9 ps                top-route-6
+registers' mean after the tree, SS and FF           v      800.6 and 493.4 ps      top-route-9
+lane clock pin spread after the tree, SS and FF     v      4.7 and 3.8 ps          top-route-9
+port registers from the mean after the tree, SS     v      -26.7 to +61.9 ps       top-route-9
+port registers from the mean at global route, SS    v      -17.0 to +35.2 ps       top-route-9
 lane insertion, clock pin to the lane's registers'  lane c 228.3, 169.3 and        lane-route-2
 mean, SS, TT and FF                                        135.8 ps
 lane clock pins, routed, FF                         j      206.3 to 262.8 ps       top-route-5
@@ -188,7 +192,9 @@ port registers from the mean, routed, SS            j      up to 119.8 ps       
 
 The tree figures of runs j and p are of the earlier, patched tree on
 placement parasitics, and those at global route are on the router's
-parasitics. The fitted wire values of runs p
+parasitics. Run v's tree is the designed distribution with the lane trunk's
+repeaters every 20 um, which adds about 120 ps to the insertion delay
+against 40 um (top-route-9). The fitted wire values of runs p
 and q read the clock tree about 40 ps slow at global route (top-rc-fit). No
 top on the new outline has a routed arrival, and no ``ring_clk`` arrival has
 been recorded.

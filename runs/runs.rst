@@ -91,6 +91,7 @@ top-route-9 t  top            tree           +0.04     0          -7.41     --  
 top-route-9 t  top            global route   --        --         -109.94   --        not run    lane 6 late, stopped
 top-route-9 v  top            tree           +0.01     0          -17.29    --        not run    3,046 hold buf., 17 min
 top-route-9 v  top            global route   -36.29    -73.5      +6.18     0         not run    lanes within 4.3 ps; 28 min
+top-route-9 v  top            detailed route --        --         --        --        6,757      7 iterations, stopped
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and

@@ -251,3 +251,50 @@ Iteration Violations Minutes    Run j, old outline (13 thr)
 It was stopped after its fourth iteration to give run v's detailed route the
 machine. The count halves on the iterations that rip up (1 and 3), as run
 j's did, against run r's 72,172, 42,765 and 40,938 on the old grid.
+
+Detailed route of run v
+-----------------------
+
+Run v's global route stage was routed in detail from 04:08 at 8 threads and,
+after its first iteration (45,463 violations, 17.0 min), again from 04:44 at
+14 threads with ``DRT_ITERATIONS=12``, so that it could end within the
+session. The counts were the same at both thread counts. Violations after
+each iteration and its elapsed minutes, with trial e1d's:
+
+========= ========== ======= ==========
+Iteration Run v      Minutes Trial e1d
+========= ========== ======= ==========
+0         45,463     10.8    42,929
+1         24,156     11.9    22,132
+2         24,572     8.4     21,453
+3         12,337     14.5    10,855
+4         9,624      13.4    --
+5         7,989      12.0    --
+6         6,757      11.4    --
+========= ========== ======= ==========
+
+The count falls by 15% to 22% an iteration after the fourth, against
+run j's 2,627, 983 and 681 at iterations 3 to 5 on the old outline, so the
+thirteen iterations would not have ended clean nor within the session. The
+route was stopped at 06:10 in its eighth iteration, and no routed database
+of run v was written.
+Of the 9,624 items after iteration 4, 3,858 lie in the bank 1 gap, 3,015 in
+the strip between frame bank 1's outer macro and lanes 5 and 6, 1,193 in the
+west strip, 739 in the bank 0 gap and 761 below the banks; 43 over or
+beside the lanes. By rule: 4,133 end-of-line keep-outs, 2,766 shorts, 945
+end-of-line spacing items and 938 spacing items, most on M3 (3,836), M2
+(2,344) and M4 (1,585). Run v's bank 0 gap holds 1,234 hold buffers of its
+4,483 cells, and the east strip 846 of placement's repair buffers of 3,658.
+
+Not run
+-------
+
+No top on the new outline has been through a complete detailed route, the
+ECO stage, finish, GDS or sign-off; the top of record for sign-off is still
+run j (top-signoff-5). Run t's and run u's global route stages were stopped.
+Trial p6's placement was not taken to a detailed route. The hold buffers of
+the bank 0 gap (the write register's 75 ps skew) and the east side's strips
+are the next things to change: a tree that brings the frame store's write
+branch to the spawn-in head registers' arrival, and less logic in the bank 1
+gap and the east strip (partial blockages there alone, since all four strips
+at 40% made the placer diverge).

@@ -39,7 +39,7 @@ a row says otherwise.
 | top setup and hold after the tree | 0 or more | +0.01 ps and -17.29 ps (lane 3's core input) | top-route-9 (run v), abfb469 |
 | top setup and hold at global route | 0 or more | -36.29 ps (`scan_in[14]` to lane 7) and +6.18 ps | top-route-9 (run v), abfb469 |
 | top global route overflow | none | 0 | top-route-9 (run v), abfb469 |
-| top detailed route violations | none | 40,938 after three iterations, stopped (run r); 55 on the old outline (run j) | top-route-8, top-route-5 |
+| top detailed route violations | none | 6,757 after seven iterations, stopped (run v); 55 on the old outline (run j) | top-route-9, top-route-5 |
 | top setup and hold, extracted | 0 or more | not routed on the new outline; -49.8 ps and -25.1 ps on the old (run j) | top-signoff-5 |
 | static IR drop at 1.25 times the peak | 0.75% lane, 2.25% top, 3% in all | lane 0.202% and 0.229% (lane c), top 2.085% and 2.213% on the 5.4 um grid (trial e1, global route, estimated wires), sums 2.287% and 2.441% (VDD, VSS; estimates) | ir-maps-1, top-route-9 |
 | sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-8 |
@@ -66,15 +66,18 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   overflow, +6.18 ps of hold and -36.29 ps of setup (`scan_in[14]` to lane
   7's scan input, timed at the functional period), every lane within 4.3 ps
   of the middle of its port window and the port registers within 35.2 ps
-  of the mean. Its detailed route runs at 14 threads; see top-route-9.
+  of the mean. Its detailed route fell from 45,463 violations in the first
+  iteration to 6,757 in the seventh and was stopped to end the session, with
+  no routed database written; 7 of every 10 items after the fifth iteration
+  lie in the bank 1 gap and the strip east of it.
   The M5 straps at 2.7 um held a via stack in every 1.35 um of M3, where
   the router's shorts to the supplies gathered; the detailed route of the
   same tree stage fell from 59,839 to 42,929 violations in the first
   iteration with the straps at 5.4 um, and to 10,855 in the fourth (trial
   e1d, stopped), at the price of drop (see the IR item below). Most of the
   rest lie in the strips beside the frame banks, whose vertical layers run
-  at 84% to 94% of capacity; 1,054 of the 4,284 cells in the bank 0 gap are
-  hold buffers for a 75 ps skew between the spawn-in head and the frame
+  at 84% to 94% of capacity; 1,234 of the 4,483 cells in the bank 0 gap are
+  hold buffers (run v) for a 75 ps skew between the spawn-in head and the frame
   store's write register, not yet changed.
 - Global placement of the top reverts to a snapshot at 19.4% overflow. A
   slower density penalty (phi 1.02) converges at 0.55, but that placement
