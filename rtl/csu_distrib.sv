@@ -21,6 +21,7 @@ module csu_distrib
 
   logic [7:0][4:0] credits;
   logic [7:0][5:0] held;
+  logic [7:0][5:0] held_next;
   logic [7:0]      choice;
   logic [7:0]      last;
   logic            last_east;
@@ -65,6 +66,13 @@ module csu_distrib
     end
   end
 
+  // tasks held after this cycle's send and releases, so the choice registered in the edge of a send already counts it
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      held_next[k] = held[k] + 6'(send[k]) - 6'(release_valid[k]);
+    end
+  end
+
   // fewest tasks held, ties as above
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -72,11 +80,11 @@ module csu_distrib
         if (i == j) begin
           beats[i][j] = 1'b1;
         end else if (i / 4 != j / 4) begin
-          beats[i][j] = ~eligible[j] | (held[i] < held[j]) | ((held[i] == held[j]) & first_arm[i]);
+          beats[i][j] = ~eligible[j] | (held_next[i] < held_next[j]) | ((held_next[i] == held_next[j]) & first_arm[i]);
         end else if (after_last[i] != after_last[j]) begin
-          beats[i][j] = ~eligible[j] | (held[i] < held[j]) | ((held[i] == held[j]) & after_last[i]);
+          beats[i][j] = ~eligible[j] | (held_next[i] < held_next[j]) | ((held_next[i] == held_next[j]) & after_last[i]);
         end else begin
-          beats[i][j] = ~eligible[j] | (held[i] < held[j]) | ((held[i] == held[j]) & (i < j));
+          beats[i][j] = ~eligible[j] | (held_next[i] < held_next[j]) | ((held_next[i] == held_next[j]) & (i < j));
         end
       end
       choice_next[i] = eligible[i] & (&beats[i]);
@@ -103,7 +111,7 @@ module csu_distrib
     end else begin
       for (int k = 0; k < LANES; k++) begin
         credits[k] <= credits[k] - 5'(send[k]) + 5'(desc_credit[k]);
-        held[k] <= held[k] + 6'(send[k]) - 6'(release_valid[k]);
+        held[k] <= held_next[k];
       end
       choice <= choice_next;
       last <= last_next;

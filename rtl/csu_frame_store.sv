@@ -38,6 +38,8 @@ module csu_frame_store
   logic [1:0][7:0]      last;
   logic                 toggle;
   logic [7:0]           alone;
+  logic [7:0]           lone;
+  logic [7:0]           lone_next;
   logic [1:0]           arm_urgent;
   logic [1:0]           urgent_next;
   logic [1:0]           lone_sent;
@@ -129,13 +131,13 @@ module csu_frame_store
 
   assign bank_free = ~bank_busy;
 
-  // a lane that holds only one task has an idle core waiting for this frame, so the other lanes of its arm wait behind it
+  // a lane with its lone-task flag set has an idle core waiting for a frame, so the other lanes of its arm wait behind it
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int b = 0; b < 2; b++) begin
         for (int c = 0; c < 8; c++) begin
           bank_request[a][b][c] = request[a][c] & (request_frame[a][c][0] == b[0]) & bank_free[b] & ~arm_paused[a]
-                                & (~arm_urgent[a] | alone[4 * a + c / 2]);
+                                & (~arm_urgent[a] | lone[4 * a + c / 2]);
         end
         bank_any[a][b] = |bank_request[a][b];
       end
@@ -244,12 +246,18 @@ module csu_frame_store
   // a slot granted in this cycle still counts, which does no harm because its arm sits out the next cycle
   // a descriptor sent to a lane that now holds only that task comes back as a frame request in the arm register four
   // cycles later, and the arm grants no other lane in that cycle, so it is free when the request reaches its slot
+  // a lane's lone-task flag is set while the lane holds one task whose frame is still to be read (from the cycle of the
+  // descriptor that reaches a lane holding no other task), and kept until the lane's next read is granted, also when
+  // more descriptors follow to that lane
   always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lone_next[k] = ((alone[k] & (desc_sent[k] | (|slot_valid[k]) | frq_valid[k])) | lone[k]) & ~(|slot_grant[k]);
+    end
     for (int a = 0; a < 2; a++) begin
       lone_sent[a] = |(desc_sent[4 * a +: 4] & alone[4 * a +: 4]);
       urgent_next[a] = lone_coming[a][2];
       for (int k = 4 * a; k < 4 * a + 4; k++) begin
-        urgent_next[a] = urgent_next[a] | (alone_next[k] & ((|slot_valid[k]) | frq_valid[k]));
+        urgent_next[a] = urgent_next[a] | (lone_next[k] & ((|slot_valid[k]) | frq_valid[k]));
       end
     end
   end
@@ -270,6 +278,7 @@ module csu_frame_store
       toggle <= 1'b0;
       arm_paused <= '0;
       alone <= '0;
+      lone <= '0;
       arm_urgent <= '0;
       lone_coming <= '0;
     end else begin
@@ -286,6 +295,7 @@ module csu_frame_store
       toggle <= ~toggle;
       arm_paused <= arm_grant;
       alone <= alone_next;
+      lone <= lone_next;
       arm_urgent <= urgent_next;
       for (int a = 0; a < 2; a++) begin
         lone_coming[a] <= {lone_coming[a][2:0], lone_sent[a]};
@@ -312,10 +322,10 @@ module csu_frame_store
         for (int k = 4 * a; k < 4 * a + 4; k++) begin
           for (int e = 0; e < 2; e++) begin
             arm_pending[a][b] = arm_pending[a][b] | (slot_valid[k][e] & (slot_frame[k][e][0] == b[0]));
-            urgent_pending[a][b] = urgent_pending[a][b] | (alone[k] & slot_valid[k][e] & (slot_frame[k][e][0] == b[0]));
+            urgent_pending[a][b] = urgent_pending[a][b] | (lone[k] & slot_valid[k][e] & (slot_frame[k][e][0] == b[0]));
           end
           arm_pending[a][b] = arm_pending[a][b] | (frq_valid[k] & (frq_frame[k][0] == b[0]));
-          urgent_pending[a][b] = urgent_pending[a][b] | (alone[k] & frq_valid[k] & (frq_frame[k][0] == b[0]));
+          urgent_pending[a][b] = urgent_pending[a][b] | (lone[k] & frq_valid[k] & (frq_frame[k][0] == b[0]));
         end
       end
       steer[a] = (|urgent_pending[a]) ? urgent_pending[a] : arm_pending[a];
