@@ -242,11 +242,13 @@ change only.
        reach dispatch after 14, 15 and 17 cycles. A busy lane reading ahead
        on the same arm gives 15.
      - Ties go to the arm that did not take the last descriptor, round
-       robin within an arm. A frame request from a lane that holds only one
-       task goes first on its arm and wins its bank against the other arm,
-       and the next store write is steered off its bank. In the cycle such a
-       request arrives, its arm grants no other lane, and the write steering
-       counts that arm as the one that reads next.
+       robin within an arm. The frame request of a task sent to a lane that
+       held no other task goes first on its arm until it is granted, wins its
+       bank against the other arm, and the next store write is steered off
+       its bank. In the cycle such a request arrives, its arm grants no other
+       lane, and the write steering counts that arm as the one that reads
+       next. Spawns in consecutive cycles still miss the limit when only one
+       arm has idle lanes (interface, Lane choice).
      - idle_latency (bursts swept over the phases of the busy lanes' reads,
        bursts of three, single tasks), with the steering and lane-choice
        mutants caught in mutants-4

@@ -136,7 +136,8 @@ between them. Their only paths meet in the ring crossing, which is bounded to
 a maximum delay of one ``core_clk`` period (1,111 ps) and has no hold
 relation. The cores and the router must use ``core_clk`` for the core and
 network ports. The ring ports belong to ``ring_clk``, which is shared with
-the neighbouring clusters' ring nodes.
+the neighbouring clusters' ring nodes. ``ring_clk`` may stop while no ring
+access is outstanding.
 
 The port budgets are external delays measured from the mean arrival of the
 port's clock at the block's registers. The project's constraints take as
@@ -212,10 +213,11 @@ ring_rst_n  4 ``ring_clk`` cycles        the ring
 Both resets are synchronous and active low. At power-up both must be
 asserted together, with both clocks running, for at least their minimum
 lengths, because each side of the ring crossing must see the other side's
-handshake signal settle. ``core_rst_n`` must stay low until ``ring_rst_n``
-has been sampled low on four ``ring_clk`` edges, and after that the two can
-be released in either order. Later, either reset can be applied alone at any
-time.
+handshake signal settle. ``core_rst_n`` must stay low until the ring node has
+taken its reset values, at the fifth ``ring_clk`` edge counted from the first
+that samples ``ring_rst_n`` low (edge 0 to edge 4). ``ring_rst_n`` needs only
+its own minimum length, so the two can be released in either order. Later,
+either reset can be applied alone at any time.
 
 Each reset passes a synchronizer and two more registers. With the first edge
 that samples the port low counted as edge 0, the logic takes its reset values

@@ -187,16 +187,17 @@ e + 6 at the latest. Eight task ends in one cycle return eight credits
 together.
 
 ``rx_link`` is high while the core domain is out of reset and the receive
-enable (``LINK_CTRL.rx_enable``) is set. While it is low the router holds no
-credits and sends nothing. When it rises, the block returns credits up to its
-limit, at most eight a cycle. When it falls, the router stops sending within
-two cycles and voids the credits that it still holds, and the block voids its
-count of them. Flits that arrive in the first four cycles in which
-``rx_link`` is low (the drain window) are accepted as usual. A flit that
-arrives while ``rx_link`` is low after the window is dropped and sets
-``ERROR_FLAGS.rx_dropped``. Once low, ``rx_link`` stays low for at least five
-cycles, so the credit count is void before the link comes back. While a BIST
-run is active no credit is returned, even with the receive enable set.
+enable (``LINK_CTRL.rx_enable``) is set. ``rx_credit`` is zero while
+``rx_link`` is low, and the router then holds no credits and sends nothing.
+When it rises, the block returns credits up to its limit, at most eight a
+cycle. When it falls, the router stops sending within two cycles and voids the
+credits that it still holds, and the block voids its count of them. Flits that
+arrive in the first four cycles in which ``rx_link`` is low (the drain window)
+are accepted as usual. A flit that arrives while ``rx_link`` is low after the
+window is dropped and sets ``ERROR_FLAGS.rx_dropped``. Once low, ``rx_link``
+stays low for at least five cycles, so the credit count is void before the
+link comes back. While a BIST run is active no credit is returned, even with
+the receive enable set.
 
 Send
 ~~~~
@@ -212,11 +213,12 @@ Core protocol
 -------------
 
 Dispatch is a valid/ready handshake: a task moves when ``dsp_valid`` and
-``dsp_ready`` are both high at an edge, and ``dsp_data`` stays unchanged
-while ``dsp_valid`` is high and ``dsp_ready`` is low. The core must end every
-task it has taken exactly once, on its own end port, naming the task's frame
-index. A task end moves when ``end_valid`` and ``end_ready`` are both high; with
-``end_spawn`` high it carries an outgoing spawn in ``end_flit``.
+``dsp_ready`` are both high at an edge. ``dsp_valid`` stays high until the
+task is taken, and ``dsp_data`` stays unchanged while ``dsp_valid`` is high
+and ``dsp_ready`` is low. The core must end every task it has taken exactly
+once, on its own end port, naming the task's frame index. A task end moves
+when ``end_valid`` and ``end_ready`` are both high; with ``end_spawn`` high it
+carries an outgoing spawn in ``end_flit``.
 
 Order. A lane offers the tasks that it holds in order of priority, highest
 first, and of arrival within one priority. The lane commits to a task up to
@@ -228,10 +230,32 @@ is free.
 Lane choice. Each descriptor goes to an enabled lane that has room in its
 local queue. Among those, it goes to the lane with the fewest tasks held (in
 its local queue, staging, dispatch stage or running at the core), and ties go
-round robin. A task that arrives at an idle block with at least one idle
-enabled lane is offered on that lane's dispatch port within 14 cycles: if
-``rx_valid`` is sampled at edge e, ``core<k>_dsp_valid`` is high at edge
-e + 14 at the latest.
+round robin. A descriptor sent in one cycle already counts for the choice of
+the next. A task that arrives with a free frame and an idle enabled lane (one
+that holds no task) is offered on the dispatch port of an idle lane within 14
+cycles (if ``rx_valid`` is sampled at edge e, ``core<k>_dsp_valid`` is high
+at edge e + 14 at the latest), except when tasks arrive in consecutive
+cycles for the idle lanes of one arm and while 57 or more spawns wait in the
+spawn-out buffer for the network. The two misses are:
+
+* Tasks in consecutive cycles for the idle lanes of one arm. An arm's frame
+  bus carries one frame every two cycles, so each further task is offered one
+  cycle later. With ``RESERVE_SIZE`` at 64 and every lane enabled, lanes 4 to
+  7 holding queued tasks and reading frames and lanes 0 to 3 holding none,
+  tasks sampled at edges e, e + 1, e + 2 and e + 3 go to lanes 0 to 3 and are
+  offered 14, 15, 16 and 17 cycles after they are sampled. Up to 19 cycles
+  have been measured in this case. Two tasks sampled at e and e + 1 take 14
+  and 15 cycles.
+* The network stalled. While 57 to 63 spawns wait in the spawn-out buffer,
+  fewer than eight reservations can be granted, so a task can go to an idle
+  lane that holds none while another idle lane holds one, and it is then
+  offered only when the network takes spawns. With ``RESERVE_SIZE`` at 64,
+  ``tx_credit`` withheld until 62 spawns wait and every task then ended, two
+  idle lanes hold the two reservations left, and the next task goes to
+  another idle lane and waits for the network (300 cycles in the case
+  measured). No task is lost. With all 64 slots occupied no reservation
+  exists, and the spawn reservation holds every task back by design, so that
+  case is an exception to the limit.
 
 Running allowance. A task is offered only against a spawn reservation, so a
 lane has at most ``RESERVE_SIZE`` / 8 (rounded down) reservations, counting
@@ -268,9 +292,11 @@ another node is forwarded unchanged. A node sends its response only after
 the core side has dropped its acknowledge, so it can take the next request at
 once.
 
-A node has at most one access outstanding. A request for a node that is
-still busy leaves in its own slot as an aborted response with data zero. An
-access to an unassigned address is aborted without effect.
+A node has at most one access outstanding. The node is busy from taking a
+request until the edge at which its response leaves, and a request sampled
+at that edge is taken. A request for a node that is still busy leaves in its
+own slot as an aborted response. An access to an unassigned address is
+aborted without effect. An aborted response carries data zero.
 
 A write response carries the register's value after the write, and a read
 response its value. A write to ``BIST_CTRL`` or ``RESERVE_SIZE`` that is
@@ -280,6 +306,9 @@ response is 1 for an accepted start and 0 for a refused one). Legality of a
 ``RESERVE_SIZE`` write is judged on the whole 32-bit value. A write to a
 read-only register gets a done response with the register's value and has no
 effect. A start while a run is active is refused.
+
+A write takes effect in the core domain, the lanes' copies included, after
+the node takes the request and before its response leaves the node.
 
 Registers
 ---------
@@ -300,6 +329,9 @@ Address Name             Access Reset    Fields
 0x40+i  ``HASH_ENTRY``   RW     i        [5:0] home cluster for hash index i (i = 0 to 63)
 ======= ================ ====== ======== =======================================================
 
+Bits outside the listed fields read as zero and ignore writes, except that
+they count in the legality of a ``RESERVE_SIZE`` write.
+
 ``RESERVE_SIZE``. A write of a value below 8 or above 64 is refused: the
 register keeps its value and ``reserve_refused`` is set. A reservation is
 granted only while the total granted is below the register and the total
@@ -317,13 +349,14 @@ drain.
 ``BIST_CTRL``. A start is accepted only while ``rx_link`` is low and its drain
 window is over, and the block holds no task: no frame in use, the spawn-in and
 spawn-out buffers empty and no spawn waiting in a lane. Any other start is
-refused, ``bist_refused`` is set and nothing else changes. During the run every
-``core<k>_dsp_valid`` and ``core<k>_end_ready`` stays low and ``rx_credit`` and
-``tx_valid`` stay zero. ``BIST_STATUS`` clears at the start and gives done and
-the fail bits at the end, about 29,000 cycles later. The macro order of the
-fail bits is: frame store bank 0 low and high half (2, 3), bank 1 low and high
-half (4, 5), central ready queue (6), spawn-in slices 0 to 3 (7 to 10),
-spawn-out slices 0 to 3 (11 to 14), given as the bit number in the register.
+refused, ``bist_refused`` is set and nothing else changes. A write with bit 0
+clear has no effect. During the run every ``core<k>_dsp_valid`` and
+``core<k>_end_ready`` stays low and ``rx_credit`` and ``tx_valid`` stay zero.
+``BIST_STATUS`` clears at the start and gives done and the fail bits at the
+end, about 29,000 cycles later. The macro order of the fail bits is: frame
+store bank 0 low and high half (2, 3), bank 1 low and high half (4, 5),
+central ready queue (6), spawn-in slices 0 to 3 (7 to 10), spawn-out slices 0
+to 3 (11 to 14), given as the bit number in the register.
 
 Resets
 ------
@@ -334,9 +367,10 @@ domain's registers take their reset values at edge 4. Likewise the first input
 that the domain takes after reset is the one sampled at the fourth edge after
 the reset is first sampled high. At power-up both resets must be asserted
 together, each for at least its minimum length, and ``core_rst_n`` must stay
-low until ``ring_rst_n`` has been sampled low on four ``ring_clk`` edges.
-Otherwise the core side can leave reset while the ring node still holds its
-power-up state, and act on a request that was never made.
+low until the ring node has taken its reset values, at the fifth ``ring_clk``
+edge counted from the first that samples ``ring_rst_n`` low (edge 0 to
+edge 4). Otherwise the core side can leave reset while the ring node still
+holds its power-up state, and act on a request that was never made.
 
 ============== ============================ ================================================
 Reset          Minimum length               What it does
@@ -424,8 +458,9 @@ Rules at the lane boundary:
 * The reservation used by a spawn is consumed when the top writes the spawn
   into the spawn-out buffer.
 
-* ``core_end_ready`` is low while the lane holds no running task, which
-  covers reset and BIST.
+* ``core_end_ready`` is low while the lane holds no task in its dispatch
+  stage or at the core, from edge e + 3 when the last one ends at edge e,
+  which covers reset and BIST.
 
 Configuration bytes (``cfg_data``):
 
@@ -457,13 +492,15 @@ Two or more lanes have a spawn ready    One grant a cycle over all eight lanes, 
                                         never to the same arm in consecutive cycles.
 Two or more lanes release frames in     All releases are accepted in that cycle, and each returns
 one cycle                               its credit as the admission limit allows.
-Two lanes could take the next           The lane with the fewest tasks held; ties round robin.
-descriptor
+Two lanes could take the next           The lane with the fewest tasks held, counting a descriptor
+descriptor                              sent in the cycle before; ties round robin.
 A ring access meets a core reset        Completed once, or aborted; after an aborted one the
                                         registers hold their reset values.
 A ring access meets a ring reset        No response; the register changed once or not at all.
 A second ring request for a busy node   Aborted response in its own slot.
 BIST start during traffic               Refused and flagged; nothing else changes.
+An ``ERROR_FLAGS`` event meets a        An event in the cycle of a clearing write leaves its bit
+clearing write                          set.
 A ``RESERVE_SIZE`` write under traffic  Takes effect as reservations come back; dispatch goes on.
 Receive enable cleared in traffic       Flits in the four-cycle drain window are kept; none lost.
 ======================================= ==========================================================

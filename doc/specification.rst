@@ -154,9 +154,10 @@ and a grant with a fixed latency.
 Spawn-to-dispatch latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The path of a spawn that arrives at an idle block with an idle lane is given
-below. Edge ``e`` is the rising edge at which ``rx_valid`` is sampled, and the
-table names the register that each edge loads.
+The path of a spawn that finds the spawn-in buffer and the central ready queue
+empty, a free frame and an idle lane is given below. Edge ``e`` is the rising
+edge at which ``rx_valid`` is sampled, and the table names the register that
+each edge loads.
 
 ====== ===================================================================
 Edge   Register loaded
@@ -199,12 +200,26 @@ so its request will be in the arm register at e+6. In that cycle the arm
 grants no read to another lane, so it does not sit out e+7 for the upper half
 of a frame read ahead by a busy lane. The request then goes first on its arm,
 wins its bank against a read of the other arm, and the write that owns a bank
-at e+7 is steered to the other bank (see `Bank rules`_). A burst of spawns
-alternates between the arms (see `Lane choice`_), so two spawns on one arm are
-at least two cycles apart, which is the rate of its frame bus. A spawn
-therefore takes 14 cycles in every phase of a busy lane's reads, also in
-bursts of two to four and with gaps between the spawns, as long as each arm
-has an idle lane for every second spawn.
+at e+7 is steered to the other bank (see `Bank rules`_). While both arms have
+idle lanes, a burst of spawns alternates between the arms (see
+`Lane choice`_), so two spawns on one arm are at least two cycles apart,
+which is the rate of its frame bus. A spawn therefore takes 14 cycles in
+every phase of a busy lane's reads, also in bursts of two to four and with
+gaps between the spawns, as long as each arm has an idle lane for every
+second spawn.
+
+The limit is missed in two cases. When only one arm has idle lanes, spawns
+in consecutive cycles all go to that arm, and each further spawn is offered
+one cycle later, because the arm's frame bus carries one frame every two
+cycles. Four spawns into lanes 0 to 3 while lanes 4 to 7 hold queued tasks
+take 14, 15, 16 and 17 cycles, and up to 19 have been measured. The second
+case is a stalled network. While 57 to 63 spawns wait in the spawn-out
+buffer, fewer than eight reservations can be granted (see
+`Spawn reservations`_). The lane choice does not look at reservations, so a
+spawn can go to an idle lane that holds none while another idle lane holds
+one, and it is offered only when the network takes spawns (300 cycles in the
+case measured, with 62 spawns waiting and every task ended). With all 64
+slots occupied no reservation exists, and every task is held back by design.
 
 Release-to-credit latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,8 +257,9 @@ second beat on ``spn_flit`` to spawn-out write 2
 task end sampled to ``spn_req`` at the pin     2
 ============================================== ===========================
 
-A spawn leaves on ``tx_valid`` at the earliest 12 edges after its task end is
-sampled, if the egress grants it at once and a send credit is held.
+If a task end is sampled at edge e, the router samples its spawn on
+``tx_valid`` at edge e + 13 at the earliest, when the egress grants it at once
+and a send credit is held.
 
 Frame allocator
 ---------------
@@ -287,23 +303,29 @@ at once and its frame bus carries the upper half in the cycle after the lower
 half. The read data register holds that half for the second beat. A lane's
 two requests can be answered in either order.
 
-A request from a lane that holds only one task has an idle core behind it.
-While such a request waits in an arm's slots or arm register, the other lanes
-of that arm are left out. Four cycles after a descriptor goes to a lane that
-then holds only that task, its arm grants no other lane, because the lane's
-request arrives in the arm register in that cycle. When both arms want the
-same bank and only one of them has such a request, that arm gets the bank.
-These rules cost a busy lane at most one read slot for each spawn that lands
-on an idle lane, which does not show in the throughput.
+Each lane has a lone-task flag, which marks a lane whose core waits for a
+frame. The flag is set while the lane holds one task whose frame is still to
+be read, from the cycle in which the descriptor goes to a lane that holds no
+other task, and it stays set until the lane's next read is granted, also when
+more descriptors follow to that lane. While a lane with its flag set has a
+request in its arm's slots or arm register, the arm is urgent and its other
+lanes are left out. Four cycles after a descriptor goes to a lane that then
+holds only that task, its arm grants no other lane, because the lane's request
+arrives in the arm register in that cycle. When both arms want the same bank
+and only one of them is urgent, that arm gets the bank. These rules cost a
+busy lane at most one read slot for each spawn that lands on an idle lane,
+which does not show in the throughput.
 
 The allocator steers each write to the bank that the next read does not
 need. The write owns its bank in the next cycle, when the arm that sits out
 the current cycle is the one that can read, so the allocator looks at that
 arm's requests, in the request slots and in its arm register. An arm held back
-for an arriving lone-task request can read in the next cycle as well. When an
-arm that can read next has a lone-task request, the allocator looks only at
-those requests. When the requests want one bank only, the write takes the
-other. Otherwise the banks alternate,
+for an arriving request of a lane that holds only that task can read in the
+next cycle as well. Requests of lanes with their lone-task flag set come
+first. When an arm that can read next has any, the allocator looks only at
+the flagged requests of the arms that can read next. Otherwise it looks only
+at an arm's flagged requests whenever the arm has any. When the requests
+want one bank only, the write takes the other. Otherwise the banks alternate,
 and a bank with no free frame passes the write to the other. At full load
 the store does one write and one read in almost every cycle, and the reads
 alternate between the arms.
@@ -338,24 +360,26 @@ limit, and no credit is returned until tasks end.
 
 In normal operation the allocator takes a frame for a flit in the cycle after
 the port samples it. Frames never run out (352 < 512), and the central ready
-queue never fills while a lane is enabled. The queue takes a descriptor while
-it counts fewer than 127 entries (one more can be in the descriptor register),
-and an enabled lane that has no descriptor credit already holds 28 tasks and
-moves two of them into staging within a few cycles, which returns credits. The
-spawn-in buffer thus holds no more than its head register, and its macros are
-exercised by BIST only. Two cases differ. With every lane disabled the limit
-is 128, and the 128th flit waits in the head register until a lane is enabled.
-The other case is a cycle in which neither bank holds a ready frame. A bank's
-pick skips one cycle after it takes the last free frame of a group of 16, and
-the other bank covers that cycle unless all 256 of its frames are in use. The
-write steering does not balance the banks by their free frames, so this case
-is not ruled out. While flits arrive in every cycle, the buffer then gains one
-flit at each skipped cycle and its macros are written. A third case is a quick
-change of the lane enables. With every lane disabled the central queue fills
-to 128. Enabling the lanes raises the limit to 352 and returns up to 64
-credits. If the lanes are disabled again before the queue has drained 64
-entries, the flits of those credits wait in the spawn-in buffer, which is then
-written. The testbench run ``lane_control`` makes this case (run mutants-2).
+queue never fills while a lane is enabled. The allocator takes a frame only
+while the queue counts fewer than 127 entries, and this count trails the
+allocation by two cycles. An enabled lane that has no descriptor credit
+already holds 28 tasks and moves two of them into staging within a few
+cycles, which returns credits. The spawn-in buffer thus holds no more than its
+head register, and its macros are exercised by BIST only. Two cases differ.
+With every lane disabled the limit is 128. The 128th flit gets a frame only
+when it follows the 127th in the next cycle. Otherwise it waits in the head
+register until a lane is enabled. The other case is a cycle in which neither
+bank holds a ready frame. A bank's pick skips one cycle after it takes the
+last free frame of a group of 16, and the other bank covers that cycle unless
+all 256 of its frames are in use. The write steering does not balance the
+banks by their free frames, so this case is not ruled out. While flits arrive
+in every cycle, the buffer then gains one flit at each skipped cycle and its
+macros are written. A third case is a quick change of the lane enables. With
+every lane disabled the block fills to its limit of 128 spawns. Enabling the
+lanes raises the limit to 352 and returns up to 64 credits. If the lanes are
+disabled again before the queue has drained 64 entries, the flits of those
+credits wait in the spawn-in buffer, which is then written. The testbench run
+``lane_control`` makes this case (run mutants-2).
 
 Credits
 ~~~~~~~
@@ -474,7 +498,7 @@ End intake and spawn queue
 
 The end input register takes one task end a cycle. In the next cycle the lane
 sends ``rel_valid``. A spawn is hashed in the same cycle and enters the spawn
-queue, and ``spn_req`` follows one cycle after ``rel_valid``. A task without a
+queue, and ``spn_req`` rises in the same cycle as ``rel_valid``. A task without a
 spawn sends ``rsv_return`` instead. When ``spn_grant`` arrives, bits 127:0 of
 the oldest spawn move to the ``spn_flit`` output register and the lane's
 reservation count falls. Bits 255:128 follow in the next cycle, which frees
@@ -482,10 +506,10 @@ the queue entry.
 
 ``end_ready`` is a register, so it allows for an end that may arrive in the
 current cycle. It is high in the next cycle when (spawns in the queue after
-this cycle) + (1 if ``end_ready`` is high now) + 1 <= 4, and a task is
-running at the core. A full spawn queue
-holds the core's end port for a few cycles but never the network, because the
-egress needs no credit to take a spawn that holds a reservation.
+this cycle) + (1 if ``end_ready`` is high now) + 1 <= 4, and the lane holds a
+task in its dispatch stage or at the core. A full spawn queue holds the core's
+end port for a few cycles but never the network, because the egress needs no
+credit to take a spawn that holds a reservation.
 
 Lane choice
 ~~~~~~~~~~~
@@ -499,11 +523,13 @@ do.
 Among those lanes the top picks the one with the fewest tasks held, which is a
 separate count per lane of descriptors sent minus frames released. It covers
 the local queue, staging, the dispatch stage and the tasks running at the
-core. Ties go to a lane of the arm that did not take the last descriptor,
-and round robin among the lanes of an arm. Tied lanes thus alternate between
-the two frame buses, also when a busy lane is passed over. An idle lane holds
-no task, so a new task never waits behind a busy lane while another lane is
-idle.
+core. The choice is registered in the cycle before the send that uses it, and
+it compares the counts after that cycle's send and releases, so a descriptor
+sent in one cycle counts for the choice of the next. Ties go to a lane of the
+arm that did not take the last descriptor, and round robin among the lanes of
+an arm. Tied lanes thus alternate between the two frame buses, also when a
+busy lane is passed over. An idle lane holds no task, so a new task never
+waits behind a busy lane while another lane is idle.
 
 Egress
 ------
@@ -646,10 +672,12 @@ at the third, so the ring side reads it at its first normal edge when
 
 Both resets together need both lengths. At power-up both must be applied,
 because each domain's synchronizers need the other domain's handshake signal
-known, and ``core_rst_n`` must be held until the ring node is in reset (four
-``ring_clk`` edges with ``ring_rst_n`` low, 33 ``core_clk`` edges at the
-nominal clocks). The four-state reset check found that a core domain released
-at its own minimum length reads the ring node's unknown request.
+known, and ``core_rst_n`` must stay low until the ring node has taken its
+reset values, at the fifth ``ring_clk`` edge counted from the first that
+samples ``ring_rst_n`` low (edge 0 to edge 4). At the nominal ``ring_clk``
+period that edge comes at most 40 ns after ``ring_rst_n`` is asserted. The
+four-state reset check found that a core domain released at its own minimum
+length reads the ring node's unknown request.
 
 Link signals and the drain window
 ---------------------------------
@@ -1269,10 +1297,18 @@ idle_latency     Lanes held busy and the others idle. ``dsp_valid`` is high at
                  3, 1 and 6 or 2 and 7 busy. Bursts of three follow, whose
                  third spawn comes 6 cycles after the first, with the second
                  swept between them (60 bursts, lanes 2 and 7 busy). Every
-                 spawn takes at most 14 cycles. Last, 16 single tasks reach
-                 an idle block, each ended before the next arrives, and they
+                 spawn takes at most 14 cycles. Then every lane but one is
+                 busy (lane 3, then lane 6), and bursts at 0 and 1, 0 and 2,
+                 or 0, 1 and 2 cycles all go to the idle lane, swept over the
+                 same 12 phases (72 bursts). Only the first spawn of such a
+                 burst is held to 14 cycles, because the others reach a lane
+                 that already holds a task. Next, 16 single tasks reach an
+                 idle block, each ended before the next arrives, and they
                  must alternate between the arms and go round robin within
-                 each arm.
+                 each arm. Last, 16 flits arrive in consecutive cycles while
+                 every core holds ``dsp_ready`` low. Each descriptor must go
+                 to a lane with the fewest tasks held, with ties broken as for
+                 the single tasks, so every lane takes two.
 credit_return    Every queue full. Release to ``rx_credit`` within 6 cycles, and
                  eight releases in one cycle return 8 together.
 order_stall      Priority and age order at each dispatch port, and ``tx_credit``

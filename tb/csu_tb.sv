@@ -797,6 +797,44 @@ module csu_tb;
     drain("idle_latency");
   endtask
 
+  // every lane but one holds a backlog and reads ahead, and the spawns that follow the first one go to the same idle
+  // lane, which then holds more than one task before the first one's frame is read
+  // only the first spawn is held to the limit, because the others reach a lane that is no longer idle
+  task automatic lone_lane_sweep(int idle, inout longint worst);
+    bit [7:0] busy;
+    int probes;
+    int gap;
+    busy = ~(8'd1 << idle);
+    probes = 0;
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = busy[k];
+    stock_lanes(busy, 24);
+    for (int follow = 0; follow < 3; follow++) begin
+      gap = follow == 1 ? 2 : 1;
+      for (int phase = 0; phase < 12; phase++) begin
+        if (probes % 12 == 11) stock_lanes(busy, 12);
+        probes++;
+        for (int k = 0; k < 8; k++) begin
+          if (busy[k]) u_cores.end_now[k] = 1;
+        end
+        cycles(phase);
+        watch_start(1);
+        u_router.rx_rate = 100;
+        u_router.rx_budget = 1;
+        cycles(gap);
+        u_router.rx_budget = 1;
+        if (follow == 2) begin
+          cycles(1);
+          u_router.rx_budget = 1;
+        end
+        cycles(40);
+        watch_check($sformatf("first of a burst at %s cycles to idle lane %0d, phase %0d",
+                              follow == 2 ? "0, 1 and 2" : $sformatf("0 and %0d", gap), idle, phase), busy, worst);
+        cycles(30);
+      end
+    end
+    drain("idle_latency");
+  endtask
+
   // single tasks into an idle block, each ended before the next arrives, so every lane is tied
   task automatic lane_rotation(int count);
     int lane [$];
@@ -833,6 +871,101 @@ module csu_tb;
           fail($sformatf("lane rotation: task %0d went to lane %0d after lane %0d, expected lane %0d", i, lane[i], lane[i - 2], next));
       end
     end
+  endtask
+
+  // flits in consecutive cycles into an idle block whose cores take no task, so each descriptor is chosen in the cycle
+  // in which the one before it is sent, and no frame is released
+  task automatic lane_choice_burst(int count);
+    int unsigned first_serial;
+    longint base;
+    longint start;
+    int lane [$];
+    int held [8];
+    int last [2];
+    int logged;
+    int minimum;
+    int arm;
+    int expected;
+    string order;
+    drain("idle_latency");
+    for (int k = 0; k < 8; k++) begin
+      u_cores.hold[k] = 1'b0;
+      u_cores.ready_mode[k] = 0;
+      u_scoreboard.order_priority[k].delete();
+      u_scoreboard.order_index[k].delete();
+    end
+    base = u_scoreboard.accepted;
+    first_serial = u_router.rx_serial;
+    u_router.rx_budget = count;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while (u_router.rx_budget != 0 && u_scoreboard.cycle < start + 200) @(negedge core_clk);
+    u_router.rx_rate = 0;
+    cycles(40);
+    if (u_router.rx_budget != 0 || u_router.last_sent_edge - u_scoreboard.pending_cycle[first_serial] != count - 1) begin
+      fail($sformatf("lane choice: %0d flits not sent in consecutive cycles", count));
+      return;
+    end
+
+    // lane of each descriptor, from the order in which the cores take the tasks
+    u_scoreboard.order_log = 1'b1;
+    for (int k = 0; k < 8; k++) u_cores.ready_mode[k] = 1;
+    start = u_scoreboard.cycle;
+    logged = 0;
+    while (logged < count && u_scoreboard.cycle < start + 1000) begin
+      @(negedge core_clk);
+      logged = 0;
+      for (int k = 0; k < 8; k++) logged += u_scoreboard.order_index[k].size();
+    end
+    u_scoreboard.order_log = 1'b0;
+    for (int i = 0; i < count; i++) lane.push_back(-1);
+    for (int k = 0; k < 8; k++) begin
+      foreach (u_scoreboard.order_index[k][j]) begin
+        if (u_scoreboard.order_index[k][j] >= base && u_scoreboard.order_index[k][j] < base + count)
+          lane[u_scoreboard.order_index[k][j] - base] = k;
+      end
+    end
+    order = "";
+    foreach (lane[i]) order = {order, $sformatf(" %0d", lane[i])};
+
+    // fewest tasks held, then the arm that did not take the last descriptor, then round robin within that arm
+    // the round robin place of an arm is known only once the burst has sent a descriptor to it
+    for (int k = 0; k < 8; k++) held[k] = 0;
+    last[0] = -1;
+    last[1] = -1;
+    for (int i = 0; i < count; i++) begin
+      if (lane[i] < 0) begin
+        fail($sformatf("lane choice: descriptor %0d was not dispatched, lanes%s", i, order));
+        break;
+      end
+      minimum = held[0];
+      for (int k = 1; k < 8; k++) begin
+        if (held[k] < minimum) minimum = held[k];
+      end
+      arm = i == 0 ? lane[0] / 4 : 1 - lane[i - 1] / 4;
+      if (held[4 * arm] != minimum && held[4 * arm + 1] != minimum && held[4 * arm + 2] != minimum && held[4 * arm + 3] != minimum)
+        arm = 1 - arm;
+      expected = -1;
+      if (last[arm] < 0) begin
+        if (lane[i] / 4 == arm && held[lane[i]] == minimum) expected = lane[i];
+      end else begin
+        for (int step = 4; step >= 1; step--) begin
+          if (held[4 * arm + (last[arm] + step) % 4] == minimum) expected = 4 * arm + (last[arm] + step) % 4;
+        end
+      end
+      if (lane[i] != expected) begin
+        if (expected < 0)
+          fail($sformatf("lane choice: descriptor %0d went to lane %0d holding %0d tasks, expected a lane of lanes %0d to %0d holding %0d, lanes%s",
+                         i, lane[i], held[lane[i]], 4 * arm, 4 * arm + 3, minimum, order));
+        else
+          fail($sformatf("lane choice: descriptor %0d went to lane %0d holding %0d tasks, expected lane %0d holding %0d, lanes%s",
+                         i, lane[i], held[lane[i]], expected, held[expected], order));
+        break;
+      end
+      held[lane[i]]++;
+      last[lane[i] / 4] = lane[i] % 4;
+    end
+    drain("idle_latency");
   endtask
 
   task automatic test_idle_latency();
@@ -886,7 +1019,12 @@ module csu_tb;
     u_cores.duration_min = 2;
     u_cores.duration_max = 6;
     burst_six_sweep(8'h84, worst);
+    u_cores.duration_min = 2;
+    u_cores.duration_max = 6;
+    lone_lane_sweep(3, worst);
+    lone_lane_sweep(6, worst);
     lane_rotation(16);
+    lane_choice_burst(16);
 
     $display("FIGURE idle_latency_cycles %0d", worst);
     quiet_check("idle_latency");
