@@ -63,14 +63,14 @@ SIGNOFF_THREADS ?= 8
 signoff-lane: $(LANE_DIR)/final.odb $(LANE_DIR)/final.gds
 	signoff run signoff/csu_lane.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+signoff-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds signoff/csu_top.power.toml
 	signoff run signoff/csu_top.toml -j $(SIGNOFF_THREADS)
 
 # both levels from the sources, the top on a snapshot of the lane's routed views
 signoff-build:
 	$(MAKE) lane-gds lane-views lane-reports
 	$(MAKE) top-lane-views
-	$(MAKE) top-gds top-picture
+	$(MAKE) top-gds top-picture signoff/csu_top.power.toml
 
 # every check runs, and the target fails if any of them failed
 signoff: signoff-build

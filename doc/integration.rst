@@ -110,10 +110,10 @@ bumps, 17 per rail (run p, top-route-7).
 Each bump feeds the M9 straps of its net under its pad at points 4 um apart,
 and these points are the only supply sources of sign-off's IR analysis. The
 drop in the bumps and the package is therefore in no figure. Sign-off's
-source list (``signoff/csu_top.power.toml``) still holds run j's bumps,
-which follow the same rule from x = 19.072 um and y = 23.340 um and also
-come to 34, 17 per rail. The floorplan table of top-route-7 gives 40 bumps
-for run j, which that list does not bear out.
+source list (``signoff/csu_top.power.toml``, 184 points per rail) is written
+from the built grid by ``flow/top/bumps.tcl`` and copied beside the sign-off
+configuration ahead of every sign-off of the top, so it always holds the
+bumps of the outline that is signed off.
 
 The supply is 0.70 V at the typical corner, 0.63 V at SS and 0.77 V at FF.
 The static IR drop limit is 3% per rail at 1.25 times the peak power, which

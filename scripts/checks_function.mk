@@ -45,9 +45,9 @@ scan-shift-top: $(TOP_SCAN_NETLIST) $(LANE_NETLIST) $(CELL_MODELS)
 		--work $(FUNCTION_DIR)/scan_top > $(FUNCTION_DIR)/scan_top.txt; \
 		status=$$?; cat $(FUNCTION_DIR)/scan_top.txt; exit $$status
 
-# four-state reset of the top, with lanes and macros
-reset-x: $(LANE_NETLIST) $(CELL_MODELS)
-	$(RESET_X) --netlist $(TOP_NETLIST) --netlist $(LANE_NETLIST) \
+# four-state reset of the final top, with the final lanes and the macros
+reset-x: $(TOP_SCAN_NETLIST) $(LANE_NETLIST) $(CELL_MODELS)
+	$(RESET_X) --netlist $(TOP_SCAN_NETLIST) --netlist $(LANE_NETLIST) \
 		--work $(FUNCTION_DIR)/reset_x > $(FUNCTION_DIR)/reset_x.txt; \
 		status=$$?; cat $(FUNCTION_DIR)/reset_x.txt; exit $$status
 
@@ -72,8 +72,8 @@ scan-shift-top-bad: $(TOP_SCAN_NETLIST) $(LANE_NETLIST) $(CELL_MODELS)
 	cat $(FUNCTION_DIR)/scan_top_si_cut.txt
 	grep -q "^FAIL chain 1[6-9]: broken after" $(FUNCTION_DIR)/scan_top_si_cut.txt
 
-reset-x-bad: $(LANE_NETLIST) $(CELL_MODELS)
-	$(FAULT) no_reset $(TOP_NETLIST) $(FUNCTION_DIR)/top_no_reset.v 'u_control\.u_regs\.rx_enable\$$.*'
+reset-x-bad: $(TOP_SCAN_NETLIST) $(LANE_NETLIST) $(CELL_MODELS)
+	$(FAULT) no_reset $(TOP_SCAN_NETLIST) $(FUNCTION_DIR)/top_no_reset.v 'u_control\.u_regs\.rx_enable\$$.*'
 	! $(RESET_X) --netlist $(FUNCTION_DIR)/top_no_reset.v --netlist $(LANE_NETLIST) \
 		--work $(FUNCTION_DIR)/reset_no_reset > $(FUNCTION_DIR)/reset_no_reset.txt
 	cat $(FUNCTION_DIR)/reset_no_reset.txt

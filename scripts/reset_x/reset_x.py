@@ -13,6 +13,7 @@ CORE_PERIOD_PS = 1111
 RING_PERIOD_PS = 8000
 CORE_MINIMUM = 8
 RING_MINIMUM = 4
+RING_EDGES_BEFORE_CORE = 5
 SYNC_EDGES = 4
 SETTLE_EDGES = 4
 RING_CYCLES_AFTER = 24
@@ -45,9 +46,10 @@ def release_times(sequence):
     core_release = (CORE_MINIMUM + SYNC_EDGES) * CORE_PERIOD_PS
     ring_release = (RING_MINIMUM + SYNC_EDGES) * RING_PERIOD_PS
     if sequence == "powerup":
-        # the core side must not leave reset before the ring node is in reset, or it reads an unknown request
-        ring_in_reset = RING_PERIOD_PS // 2 + SYNC_EDGES * RING_PERIOD_PS
-        core_release = max(core_release, -(-ring_in_reset // CORE_PERIOD_PS) * CORE_PERIOD_PS)
+        # documented power-up order: core_rst_n rises at the first core_clk falling edge after ring_rst_n has been
+        # sampled low on RING_EDGES_BEFORE_CORE ring_clk edges
+        last_ring_edge = RING_PERIOD_PS // 2 + (RING_EDGES_BEFORE_CORE - 1) * RING_PERIOD_PS
+        core_release = max(core_release, (last_ring_edge // CORE_PERIOD_PS + 1) * CORE_PERIOD_PS)
     return core_release, ring_release
 
 
