@@ -235,27 +235,27 @@ the next. A task that arrives with a free frame and an idle enabled lane (one
 that holds no task) is offered on the dispatch port of an idle lane within 14
 cycles (if ``rx_valid`` is sampled at edge e, ``core<k>_dsp_valid`` is high
 at edge e + 14 at the latest), except when tasks arrive in consecutive
-cycles for the idle lanes of one arm and while 57 or more spawns wait in the
-spawn-out buffer for the network. The two misses are:
+cycles for the idle lanes of one arm, and while a stalled network leaves
+nearly every spawn-out slot occupied. The two misses are:
 
 * Tasks in consecutive cycles for the idle lanes of one arm. An arm's frame
-  bus carries one frame every two cycles, so each further task is offered one
-  cycle later. With ``RESERVE_SIZE`` at 64 and every lane enabled, lanes 4 to
-  7 holding queued tasks and reading frames and lanes 0 to 3 holding none,
-  tasks sampled at edges e, e + 1, e + 2 and e + 3 go to lanes 0 to 3 and are
-  offered 14, 15, 16 and 17 cycles after they are sampled. Up to 19 cycles
-  have been measured in this case. Two tasks sampled at e and e + 1 take 14
-  and 15 cycles.
-* The network stalled. While 57 to 63 spawns wait in the spawn-out buffer,
-  fewer than eight reservations can be granted, so a task can go to an idle
-  lane that holds none while another idle lane holds one, and it is then
-  offered only when the network takes spawns. With ``RESERVE_SIZE`` at 64,
-  ``tx_credit`` withheld until 62 spawns wait and every task then ended, two
-  idle lanes hold the two reservations left, and the next task goes to
-  another idle lane and waits for the network (300 cycles in the case
-  measured). No task is lost. With all 64 slots occupied no reservation
-  exists, and the spawn reservation holds every task back by design, so that
-  case is an exception to the limit.
+  bus carries one frame every two cycles, so the later tasks of such a burst
+  wait for it. With ``RESERVE_SIZE`` at 64, every lane enabled, the lanes of
+  one arm holding queued tasks and reading frames and those of the other arm
+  holding none, bursts of four tasks in consecutive cycles were offered
+  within 19 cycles (14, 19, 18 and 17 cycles at worst for the first to the
+  fourth task) and bursts of two within 15 (bench-4).
+* The network stalled. The lane choice does not look at reservations, so a
+  task can go to an idle lane that holds none while another idle lane holds
+  one, and it is then offered only when the network takes spawns. With
+  ``RESERVE_SIZE`` at 64, ``tx_credit`` withheld and every task ended, single
+  tasks reached the lanes holding the reservations left within 14 cycles
+  (two with 62 spawns waiting, one with 63), and the next task waited for
+  the network (310 and 311 cycles, with the network released 300 cycles
+  after it arrived). With 57 spawns waiting, eight tasks in a row took 14
+  cycles each (bench-4). No task is lost. With all 64 slots occupied no
+  reservation exists, and the spawn reservation holds every task back by
+  design, so that case is an exception to the limit.
 
 Running allowance. A task is offered only against a spawn reservation, so a
 lane has at most ``RESERVE_SIZE`` / 8 (rounded down) reservations, counting

@@ -209,17 +209,19 @@ gaps between the spawns, as long as each arm has an idle lane for every
 second spawn.
 
 The limit is missed in two cases. When only one arm has idle lanes, spawns
-in consecutive cycles all go to that arm, and each further spawn is offered
-one cycle later, because the arm's frame bus carries one frame every two
-cycles. Four spawns into lanes 0 to 3 while lanes 4 to 7 hold queued tasks
-take 14, 15, 16 and 17 cycles, and up to 19 have been measured. The second
-case is a stalled network. While 57 to 63 spawns wait in the spawn-out
-buffer, fewer than eight reservations can be granted (see
+in consecutive cycles all go to that arm, and the later ones wait for its
+frame bus, which carries one frame every two cycles. Bursts of four spawns
+into one arm's idle lanes while the other arm's lanes read ahead were
+offered within 19 cycles, and bursts of two within 15 (bench-4). The second
+case is a stalled network that leaves nearly every spawn-out slot occupied,
+so that fewer reservations can be granted than there are idle lanes (see
 `Spawn reservations`_). The lane choice does not look at reservations, so a
 spawn can go to an idle lane that holds none while another idle lane holds
-one, and it is offered only when the network takes spawns (300 cycles in the
-case measured, with 62 spawns waiting and every task ended). With all 64
-slots occupied no reservation exists, and every task is held back by design.
+one, and it is offered only when the network takes spawns (310 cycles with
+62 spawns waiting and 311 with 63, where the network was released 300 cycles
+after the spawn; with 57 waiting, eight spawns in a row took 14 cycles,
+bench-4). With all 64 slots occupied no reservation exists, and every task
+is held back by design.
 
 Release-to-credit latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1308,14 +1310,20 @@ idle_latency     Lanes held busy and the others idle. ``dsp_valid`` is high at
                  each arm. Last, 16 flits arrive in consecutive cycles while
                  every core holds ``dsp_ready`` low. Each descriptor must go
                  to a lane with the fewest tasks held, with ties broken as for
-                 the single tasks, so every lane takes two.
+                 the single tasks, so every lane takes two. Bursts of four and
+                 of two spawns into the idle lanes of one arm are measured and
+                 printed (``one_arm_burst_cycles``, ``one_arm_pair_cycles``),
+                 not checked.
 credit_return    Every queue full. Release to ``rx_credit`` within 6 cycles, and
                  eight releases in one cycle return 8 together.
 order_stall      Priority and age order at each dispatch port, and ``tx_credit``
                  held low under traffic, then released, with no deadlock. Two
                  lanes of different arms end a task each in one cycle after
                  one of them had the last egress grant, and the other arm's
-                 spawn must leave first, for four pairs of lanes.
+                 spawn must leave first, for four pairs of lanes. Spawns into
+                 the idle block with 57, 62, 63 and 64 spawns waiting for the
+                 stalled network are measured and printed
+                 (``stalled_network_cycles`` for 62), not checked.
 reserve_size     Writes of 4, 8 and 64 under traffic, with refusal, progress and
                  the invariants.
 lane_control     Lane enables under traffic, and the receive enable cleared in

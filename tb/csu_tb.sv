@@ -714,6 +714,7 @@ module csu_tb;
     u_scoreboard.watch_offered = 0;
     u_scoreboard.watch_worst = -1;
     u_scoreboard.watch_lanes = 8'h00;
+    for (int i = 0; i < 8; i++) u_scoreboard.watch_cycles[i] = -1;
   endtask
 
   task automatic watch_check(string where, bit [7:0] busy, inout longint worst);
@@ -833,6 +834,77 @@ module csu_tb;
       end
     end
     drain("idle_latency");
+  endtask
+
+  // spawns in consecutive cycles into the idle lanes of one arm while the other arm's lanes read ahead
+  // an arm's frame bus carries one frame every two cycles, so this case misses the 14-cycle limit by design, and the
+  // cycles are kept by place in the burst and printed rather than checked
+  task automatic one_arm_sweep(bit [7:0] busy, int burst, inout longint worst [4]);
+    int unsigned first_serial;
+    longint start;
+    string where;
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = busy[k];
+    stock_lanes(busy, 24);
+    for (int phase = 0; phase < 12; phase++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (busy[k]) u_cores.end_now[k] = 1;
+      end
+      cycles(phase);
+      where = $sformatf("one-arm burst of %0d, phase %0d, busy lanes %02x", burst, phase, busy);
+      first_serial = u_router.rx_serial;
+      watch_start(burst);
+      u_router.rx_budget = burst;
+      u_router.rx_rate = 100;
+      while (u_router.rx_budget != 0) @(negedge core_clk);
+      cycles(1);
+      if (!u_scoreboard.pending_cycle.exists(first_serial) || u_router.last_sent_edge - u_scoreboard.pending_cycle[first_serial] != burst - 1)
+        fail($sformatf("%s: flits not sent in consecutive cycles", where));
+      start = u_scoreboard.cycle;
+      while (u_scoreboard.watch_offered < burst && u_scoreboard.cycle < start + 200) @(negedge core_clk);
+
+      // one idle lane per spawn
+      if (u_scoreboard.watch_offered != burst) begin
+        fail($sformatf("%s: %0d of %0d tasks offered", where, u_scoreboard.watch_offered, burst));
+      end else if ((u_scoreboard.watch_lanes & busy) != 0 || lane_count(u_scoreboard.watch_lanes) != burst) begin
+        fail($sformatf("%s: offered on lanes %02x", where, u_scoreboard.watch_lanes));
+      end else begin
+        for (int i = 0; i < burst; i++) begin
+          if (u_scoreboard.watch_cycles[i] > worst[i]) worst[i] = u_scoreboard.watch_cycles[i];
+        end
+      end
+      cycles(40);
+    end
+    drain("idle_latency");
+  endtask
+
+  task automatic one_arm_bursts();
+    longint four [4];
+    longint two [4];
+    longint figure;
+    for (int i = 0; i < 4; i++) begin
+      four[i] = 0;
+      two[i] = 0;
+    end
+    u_cores.spawn_rate = 0;
+    u_router.rx_rate = 0;
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      u_cores.duration_min = 2;
+      u_cores.duration_max = 6;
+      case (sweep)
+        0: one_arm_sweep(8'hF0, 4, four);
+        1: one_arm_sweep(8'h0F, 4, four);
+        2: one_arm_sweep(8'hF0, 2, two);
+        default: one_arm_sweep(8'h0F, 2, two);
+      endcase
+    end
+    figure = 0;
+    for (int i = 0; i < 4; i++) begin
+      if (four[i] > figure) figure = four[i];
+    end
+    $display("FIGURE one_arm_burst_cycles %0d", figure);
+    $display("FIGURE one_arm_pair_cycles %0d", two[0] > two[1] ? two[0] : two[1]);
+    $display("one arm idle, worst cycles by place in the burst: four spawns %0d, %0d, %0d and %0d, two spawns %0d and %0d",
+             four[0], four[1], four[2], four[3], two[0], two[1]);
   endtask
 
   // single tasks into an idle block, each ended before the next arrives, so every lane is tied
@@ -1027,6 +1099,7 @@ module csu_tb;
     lane_choice_burst(16);
 
     $display("FIGURE idle_latency_cycles %0d", worst);
+    one_arm_bursts();
     quiet_check("idle_latency");
   endtask
 
@@ -1160,10 +1233,76 @@ module csu_tb;
     reg_write(LANE_ENABLE, 32'hFF);
   endtask
 
+  // spawns wait behind a stalled network and every task then ends, so the idle lanes keep what is left of the 64
+  // reservations, and a spawn sent to a lane without one waits for the network
+  // this case misses the 14-cycle limit by design, so the cycles are printed rather than checked
+  task automatic stalled_spawn(int waiting, output longint latency);
+    bit [31:0] value;
+    longint start;
+    int lane;
+    latency = -1;
+    drain("order_stall");
+    u_cores.duration_min = 1;
+    u_cores.duration_max = 4;
+    u_cores.spawn_rate = 100;
+    u_router.tx_stall = 1'b1;
+
+    // send credits used up
+    u_router.rx_budget = u_router.tx_block_credits;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while ((u_router.rx_budget != 0 || !block_empty()) && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    cycles(40);
+
+    // the cores hold every task until all are dispatched, so each task binds one of the eight reservations that its
+    // lane already holds, and none waits for the network
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b1;
+    u_router.rx_budget = waiting;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.running_total() != waiting && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
+    while (u_scoreboard.running_total() != 0 && u_scoreboard.cycle < start + 4000) @(negedge core_clk);
+    cycles(100);
+    u_router.rx_rate = 0;
+    if (u_scoreboard.pending_flit.num() != 0 || u_scoreboard.running_total() != 0 || u_scoreboard.expect_flit.num() != waiting) begin
+      fail($sformatf("stalled network: %0d tasks waiting, %0d running and %0d spawns waiting, expected %0d spawns only",
+                     u_scoreboard.pending_flit.num(), u_scoreboard.running_total(), u_scoreboard.expect_flit.num(), waiting));
+      return;
+    end
+    reg_read(OCCUPANCY, value);
+    $display("stalled network, %0d spawns waiting and %0d reservations granted", waiting, value[22:16]);
+
+    // single tasks that end without a spawn, so each returns its reservation, until one goes to a lane that holds
+    // none, and the network resumes 300 cycles after that task is sent
+    u_cores.spawn_rate = 0;
+    for (int probe = 0; probe < 8 && u_router.tx_stall; probe++) begin
+      watch_start(1);
+      u_router.rx_budget = 1;
+      u_router.rx_rate = 100;
+      start = u_scoreboard.cycle;
+      while (u_scoreboard.watch_offered == 0 && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+      if (u_scoreboard.watch_offered == 0) u_router.tx_stall = 1'b0;
+      while (u_scoreboard.watch_offered == 0 && u_scoreboard.cycle < start + 1300) @(negedge core_clk);
+      if (u_scoreboard.watch_offered == 0) begin
+        fail($sformatf("stalled network: spawn with %0d spawns waiting not offered 1000 cycles after the network resumed", waiting));
+        return;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (u_scoreboard.watch_lanes[k]) lane = k;
+      end
+      if (u_scoreboard.watch_worst > latency) latency = u_scoreboard.watch_worst;
+      if (u_router.tx_stall) $display("  spawn %0d offered on lane %0d after %0d cycles, the lane held a reservation", probe, lane, u_scoreboard.watch_worst);
+      else $display("  spawn %0d offered on lane %0d after %0d cycles, once the network resumed", probe, lane, u_scoreboard.watch_worst);
+      while (u_scoreboard.running_total() != 0 && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+      cycles(40);
+    end
+  endtask
+
   task automatic test_order_stall();
     int count;
     longint dispatched_start;
     longint start;
+    longint latency;
     start_up();
     traffic_full();
     u_router.rx_rate = 0;
@@ -1237,6 +1376,14 @@ module csu_tb;
     u_cores.ready_mode[3] = 1;
     quiet_check("order_stall");
     check_lowest_frames("order_stall", 160);
+
+    // spawns behind a stalled network
+    stalled_spawn(62, latency);
+    $display("FIGURE stalled_network_cycles %0d", latency);
+    stalled_spawn(57, latency);
+    stalled_spawn(63, latency);
+    stalled_spawn(64, latency);
+    quiet_check("order_stall, stalled network");
   endtask
 
   task automatic progress(string where, int span, int minimum);

@@ -92,6 +92,7 @@ module csu_tb_scoreboard #(
   int watch_offered = 0;
   longint watch_worst = -1;
   bit [7:0] watch_lanes = 8'h00;
+  longint watch_cycles [8];
 
   // frames of the tasks taken while the log is on
   bit frame_log = 1'b0;
@@ -396,6 +397,7 @@ module csu_tb_scoreboard #(
           if ((serial - watch_serial) % SERIAL_STEP == 0 && (serial - watch_serial) / SERIAL_STEP < watch_count) begin
             watch_offered++;
             if (e - pending_cycle[serial] > watch_worst) watch_worst = e - pending_cycle[serial];
+            if ((serial - watch_serial) / SERIAL_STEP < 8) watch_cycles[(serial - watch_serial) / SERIAL_STEP] = e - pending_cycle[serial];
             watch_lanes[k] = 1'b1;
           end
         end
