@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 source flow/top/clock_balance.tcl
+source flow/top/hold.tcl
 
 set ::clock_tree_built 1
 load_design $build/4_1_cts.odb both
@@ -25,7 +26,7 @@ set_dont_touch [get_nets -regexp {core[0-7]_.*}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+repair_hold $hold_margin 60
 legalize
 check_placement -verbose
 

@@ -73,7 +73,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_input_delay 0 -clock core_clk [get_ports scan_en]
 set_max_delay 10000 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+source flow/top/hold.tcl
+repair_hold 5 5
 
 # cells that the repairs left as they were are locked while the new and resized ones are legalized,
 # so that only those move and fewer routed nets lose their wires

@@ -124,9 +124,14 @@ if {$bank_density < 100} {
 # 0.65 (trial p1), but at 0.55, with a site of padding a side, or with the bank strips at 40% it
 # diverged near 22% overflow as before (trials p3, p4 and p7), and repair at placement read -262 ps
 # against run s's -172 ps, so the default keeps the repairs
+# with the frame store's lone-task flag and the lane choice's count of its own send, the placer diverged
+# at 0.65 as well (iteration 340, 21.7% overflow) and stopped with GPL-0305, while a slower growth of
+# the density penalty (phi coefficient 1.02 against the stock 1.05, as in trial p6) converged at
+# iteration 1,091 with the repairs kept, so that is the default
 set gpl_args [list -density [setting TOP_GPL_DENSITY 0.65]]
 if {[setting TOP_GPL_TIMING 1]} { lappend gpl_args -timing_driven }
 if {[setting TOP_GPL_KEEP_RESIZE ""] ne ""} { lappend gpl_args -keep_resize_below_overflow [setting TOP_GPL_KEEP_RESIZE ""] }
+lappend gpl_args -max_phi_coef [setting TOP_GPL_PHI 1.02]
 puts "global_placement $gpl_args"
 global_placement {*}$gpl_args
 foreach channel $channels {

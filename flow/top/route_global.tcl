@@ -94,7 +94,8 @@ if {[setting TOP_GRT_REPAIR 1] && [info exists ::clock_tree_built]} {
   step "setup repair"
   repair_timing -setup -repair_tns 100
   step "hold repair"
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  source flow/top/hold.tcl
+  repair_hold $hold_margin 20
   step "incremental route after the repairs"
   global_route -start_incremental
   legalize

@@ -66,12 +66,12 @@ endif
 $(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_3_place_dp.odb $(TOP_TREE_TCL) $(TOP_TREE_INPUTS) flow/top/stitch.tcl flow/top/ports.tcl flow/common/scan.tcl flow/top/notch.tcl
 	$(TOP_OPENROAD) $(TOP_TREE_TCL)
 
-$(TOP_DIR)/4_2_cts_repair.odb: $(TOP_DIR)/4_1_cts.odb flow/top/cts_repair.tcl flow/top/clock_balance.tcl
+$(TOP_DIR)/4_2_cts_repair.odb: $(TOP_DIR)/4_1_cts.odb flow/top/cts_repair.tcl flow/top/clock_balance.tcl flow/top/hold.tcl
 	$(TOP_OPENROAD) flow/top/cts_repair.tcl
 
 TOP_GRT_OVERFLOW_LIMIT ?= 0
 $(TOP_DIR)/5_1_route_global.odb: export GRT_OVERFLOW_LIMIT = $(TOP_GRT_OVERFLOW_LIMIT)
-$(TOP_DIR)/5_1_route_global.odb: $(TOP_DIR)/4_2_cts_repair.odb flow/top/route_global.tcl flow/top/notch.tcl
+$(TOP_DIR)/5_1_route_global.odb: $(TOP_DIR)/4_2_cts_repair.odb flow/top/route_global.tcl flow/top/notch.tcl flow/top/hold.tcl
 	$(TOP_OPENROAD) flow/top/route_global.tcl
 
 $(TOP_DIR)/reports/tracks.rpt: $(TOP_DIR)/5_1_route_global.odb flow/top/tracks.tcl
@@ -93,7 +93,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_route_global.odb flow/top/route_detail.
 # swap stage's extraction;
 # TOP_ECO=0: the routed database goes to the finish stage unchanged
 TOP_ECO ?= swap
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/top/eco.tcl flow/top/eco_swap.tcl flow/top/eco_apply.tcl
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/top/eco.tcl flow/top/eco_swap.tcl flow/top/eco_apply.tcl flow/top/hold.tcl
 ifeq ($(TOP_ECO),swap)
 	mkdir -p $(TOP_DIR)/logs && NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit \
 	  -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/logs/5_3_eco.log flow/top/eco_swap.tcl
