@@ -92,6 +92,7 @@ top-route-9 t  top            global route   --        --         -109.94   --  
 top-route-9 v  top            tree           +0.01     0          -17.29    --        not run    3,046 hold buf., 17 min
 top-route-9 v  top            global route   -36.29    -73.5      +6.18     0         not run    lanes within 4.3 ps; 28 min
 top-route-9 v  top            detailed route --        --         --        --        6,757      7 iterations, stopped
+bench-4        top with lanes RTL bench      --        --         --        --        --         99.8% lines, 17 of 20 control
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
@@ -106,7 +107,7 @@ run k), top-route-6 (runs m, n and jb, the port register balance, the grid study
 mutants-5 (one record, with the CI timing), lane-route-2 (lanes a to c and
 lane-signoff-6 to lane-signoff-8), top-route-7 (runs p and q on the new
 outline), bist-netlist-1, ir-maps-1, top-route-8 (run r and its trials, run
-s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v). Wall times in the last column are of the stage named, at the
+s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v), bench-4 (with its coverage and mutants). Wall times in the last column are of the stage named, at the
 thread counts of the records. Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are

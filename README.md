@@ -18,19 +18,19 @@ and the top of record for sign-off is still run j on an earlier outline
 ## Targets and results
 
 One current figure per target. Runs are recorded in `runs/`, with the run
-table in `runs/runs.rst`. The RTL is that of commit b2cf4ad (frozen) unless
-a row says otherwise.
+table in `runs/runs.rst`. The RTL is that of commit b8a1bac unless a row
+says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-3, b2cf4ad |
-| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-3, b2cf4ad |
-| spawn to dispatch, idle lane | at most 14 cycles | 14 | bench-3, b2cf4ad |
-| release to receive credit, block full | at most 6 cycles | 6 | bench-3, b2cf4ad |
-| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-3, b2cf4ad |
+| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-4 |
+| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-4 |
+| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead, and 310 behind a stalled network with 62 spawns waiting (a lane without a reservation) | bench-4 |
+| release to receive credit, block full | at most 6 cycles | 6 | bench-4 |
+| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-4 |
 | BIST on the routed netlists | passes, and reports a stuck bit | passes on run j's top with lane c; a stuck bit in one spawn-in macro is reported for that macro alone | bist-netlist-1, 96e7d48 |
-| line and branch coverage | 90% each | 99.8% and 99.7% | mutants-5, b2cf4ad |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | mutants-4, mutants-2 |
+| line and branch coverage | 90% each | 99.8% and 99.7% | bench-4 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one argued equivalent, two open) | bench-4 |
 | lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c) |
 | top cells of its own | at most 30,000 | 26,670 synthesized | top-signoff-5, b2cf4ad |
 | lane outline | at most 6,450 um2, 58% (57 to 59%) | 6,400.2 um2, 58.5% routed | lane-route-2 |
@@ -48,11 +48,12 @@ a row says otherwise.
 ## What is closed and what is open
 
 Closed: specification, interface and design review; reference model; RTL
-of every unit at full size, frozen at commit b2cf4ad and changed once since
-(the frame store's `bank_busy` register, commit 9b49d2d, from the timing
-report of top-route-7, exactly equivalent to the registers it copies and
-checked by an assertion); the testbench with coverage and mutants over their
-bars; constraints for the four modes at both levels; the lane at 58% of its
+of every unit at full size, frozen at commit b2cf4ad and changed twice since
+(the frame store's `bank_busy` register, commit 9b49d2d, exactly equivalent to
+the registers it copies and checked by an assertion; the frame store's
+lone-task flag and the lane choice's count of its own send, commit b8a1bac,
+each with a test that fails on the RTL before it, bench-4); the testbench
+with coverage and mutants over their bars; constraints for the four modes at both levels; the lane at 58% of its
 outline through routing, its hold ECO stage, GDS, views and sign-off; the
 top's outline with the notch exactly the middle third of the north edge;
 BIST on the routed netlists with a stuck-bit case; IR maps at 1.25 times the
@@ -60,6 +61,17 @@ peak; the own checks, each seen to fail on a bad input; the hand-off target;
 CI.
 
 Open (each miss of sign-off or of an own check stands in `signoff/pending`):
+- The 14-cycle limit from spawn to dispatch is missed in two cases, which
+  the testbench measures without checking (bench-4). Spawns in consecutive
+  cycles into the idle lanes of one arm, while the other arm's lanes read
+  ahead, wait for that arm's frame bus, which carries one frame every two
+  cycles (bursts of four within 19 cycles, of two within 15). Behind a
+  stalled network with 62 or 63 spawns waiting, a spawn can go to an idle
+  lane that holds no reservation while another idle lane holds one, and it
+  waits for the network (310 and 311 cycles; none over 14 with 57 waiting).
+  With all 64 spawn-out slots occupied every task waits by design.
+- Control-logic mutant 98 (lane 4's hash table write enable stuck at 1)
+  survives the testbench (bench-4); it is not yet answered by a test.
 - No top on the final outline is routed in detail yet. Run v (top-route-9:
   run r's placement, the top's M5 straps at 5.4 um as in the lane, the
   lane trunk's repeaters every 20 um) ends its global route stage with no
