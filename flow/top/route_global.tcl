@@ -85,7 +85,10 @@ if {[setting TOP_GRT_REPAIR 1] && [info exists ::clock_tree_built]} {
     step "lane windows"
     balance_lane_windows
   }
-  if {[setting TOP_PORT_CLOCKS 1]} {
+  # the port registers' balance is off by default: after it had moved 13 clock pins up the tree, the
+  # setup repair stopped at once with EST-0104 (inconsistent parasitics state), also after a full global
+  # route and a new estimate (run w), and its last round still left 369 port registers over 22 ps
+  if {[setting TOP_PORT_CLOCKS 0]} {
     step "port register clocks"
     balance_port_registers 22.5
   }
