@@ -1289,7 +1289,9 @@ Run              Checks
 ================ ================================================================
 workload         The model's workload with per-task conservation. It prints
                  ``FIGURE accept_permille`` and ``FIGURE dispatch_permille`` (at
-                 least 900) and gives the activity for power.
+                 least 900) and gives the activity for power. Then every core
+                 ends spawns to all 64 hash entries, once after lane-control
+                 bytes and once after the table is rewritten from entry 63 down.
 idle_latency     Lanes held busy and the others idle. ``dsp_valid`` is high at
                  ``e + 14`` at the latest and never on a busy lane. Then lanes
                  that read ahead while bursts of one to four spawns reach idle

@@ -670,6 +670,27 @@ module csu_tb;
     reg_write(RESERVE_SIZE, 32'd64);
   endtask
 
+  // spawns from every core to each of the 64 hash entries
+  task automatic home_sweep(string where);
+    longint start;
+    int fewest;
+    traffic_full();
+    for (int k = 0; k < 8; k++) u_cores.sweep_entry[k] = 0;
+    u_cores.home_sweep = 1'b1;
+    start = u_scoreboard.cycle;
+    fewest = 0;
+    while (fewest < 64 && u_scoreboard.cycle < start + 5000) begin
+      @(negedge core_clk);
+      fewest = 64;
+      for (int k = 0; k < 8; k++) begin
+        if (u_cores.sweep_entry[k] < fewest) fewest = u_cores.sweep_entry[k];
+      end
+    end
+    u_cores.home_sweep = 1'b0;
+    if (fewest < 64) fail($sformatf("%s: a core ended only %0d of the 64 spawns of the hash sweep", where, fewest));
+    drain(where);
+  endtask
+
   // tests
   task automatic test_workload();
     longint accepted_start;
@@ -705,6 +726,13 @@ module csu_tb;
     backlog_order("workload backlog");
     quiet_check("workload");
     idle_returns("workload");
+    home_sweep("workload, hash pointer on entry 0");
+
+    // the table is rewritten from entry 63 down, so after each write the hash pointer rests on an entry that already
+    // holds its value, and a lane copy that takes the bytes that follow at the pointer sends a wrong home id
+    for (int i = 63; i >= 0; i--) reg_write(HASH_ENTRY + 8'(i), 32'((i * 21 + 5) % 64));
+    reg_write(LANE_ENABLE, 32'hFF);
+    home_sweep("workload, hash table written downwards");
     check_lowest_frames("workload", 160);
   endtask
 

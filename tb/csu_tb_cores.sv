@@ -30,6 +30,10 @@ module csu_tb_cores (
   bit end_together = 1'b0;
   longint together_edge = -1;
 
+  // spawn targets that step through the 64 hash entries
+  bit home_sweep = 1'b0;
+  int sweep_entry [8];
+
   // task slots of each core
   bit slot_busy [8][SLOTS];
   int slot_frame [8][SLOTS];
@@ -51,6 +55,7 @@ module csu_tb_cores (
       ending[k] = 1'b0;
       ending_slot[k] = 0;
       spawn_serial[k] = 0;
+      sweep_entry[k] = 0;
       taken[k] = 0;
       finished[k] = 0;
       dsp_ready[k] = 1'b0;
@@ -78,6 +83,12 @@ module csu_tb_cores (
     flit[223:192] = {1'b1, 3'(k), spawn_serial[k][27:0]};
     spawn_serial[k]++;
     return flit;
+  endfunction
+
+  function automatic bit [5:0] hash_index(bit [255:0] flit);
+    bit [47:0] a;
+    a = flit[111:64];
+    return a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ a[35:30] ^ a[41:36] ^ a[47:42];
   endfunction
 
   function automatic void drop_all();
@@ -108,6 +119,10 @@ module csu_tb_cores (
     end_frame[k] = 9'(slot_frame[k][s]);
     end_spawn[k] = int'($urandom_range(99, 0)) < spawn_rate;
     end_flit[k] = make_spawn(k);
+    if (home_sweep && end_spawn[k]) begin
+      end_flit[k][111:106] ^= hash_index(end_flit[k]) ^ 6'(sweep_entry[k]);
+      sweep_entry[k]++;
+    end
   endfunction
 
   always @(posedge core_clk) edges <= edges + 1;

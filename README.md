@@ -70,8 +70,6 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   lane that holds no reservation while another idle lane holds one, and it
   waits for the network (310 and 311 cycles; none over 14 with 57 waiting).
   With all 64 spawn-out slots occupied every task waits by design.
-- Control-logic mutant 98 (lane 4's hash table write enable stuck at 1)
-  survives the testbench (bench-4); it is not yet answered by a test.
 - No top on the final outline is routed in detail yet. Run v (top-route-9:
   run r's placement, the top's M5 straps at 5.4 um as in the lane, the
   lane trunk's repeaters every 20 um) ends its global route stage with no
