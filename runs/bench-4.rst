@@ -64,4 +64,17 @@ The survivors are 92 (the egress idle term, argued equivalent without a
 proof), 100 (the BIST in-flight flag's last compare, within the
 specification's BIST length range) and 98, new in this draw: lane 4's hash
 table write enable stuck at 1, which rewrites the entry after the last one
-written with each later configuration byte. No test catches it yet.
+written with each later configuration byte.
+
+Mutant 98 is the write enable of lane 4's entry 5 alone, once the generate
+loop is flattened, so it shows only while that lane's hash pointer rests on
+entry 5, after a write to entry 4 that no write to entry 5 follows. In the
+twelve runs the pointer rested there only inside whole-table writes, for
+about 65 cycles, and no spawn of lane 4 hashed to entry 5 meanwhile. The
+workload now ends with two sweeps in which every core's spawns hash to all 64
+entries in turn, once after lane-control bytes and once after the table is
+rewritten from entry 63 down (commit 31dccf0). The function step of a CI run
+on that commit (``--only lock,design,bench,mutants,coverage``, 15 minutes for
+the whole CI run, 10 of 10 steps passed) gave mutants 30 of 30 and 18 of 20,
+98 caught by workload, with 92 and 100 the survivors; coverage as above; the
+workload run is 20,037 cycles long, against 14,452.

@@ -30,7 +30,7 @@ says otherwise.
 | March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-4 |
 | BIST on the routed netlists | passes, and reports a stuck bit | passes on run j's top with lane c; a stuck bit in one spawn-in macro is reported for that macro alone | bist-netlist-1, 96e7d48 |
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-4 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one argued equivalent, two open) | bench-4 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-4 (CI run on 31dccf0) |
 | lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c) |
 | top cells of its own | at most 30,000 | 26,670 synthesized | top-signoff-5, b2cf4ad |
 | lane outline | at most 6,450 um2, 58% (57 to 59%) | 6,400.2 um2, 58.5% routed | lane-route-2 |
