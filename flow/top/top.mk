@@ -83,7 +83,9 @@ $(TOP_DIR)/reports/congestion.png: $(TOP_DIR)/5_1_route_global.odb flow/top/cong
 # detailed routing is most of a top run, so it gets more threads, pinned like the rest
 TOP_ROUTE_THREADS ?= 8
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_route_global.odb flow/top/route_detail.tcl
-	mkdir -p $(TOP_DIR)/logs && NUM_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -no_splash -exit \
+	mkdir -p $(TOP_DIR)/logs && NUM_THREADS=$(TOP_ROUTE_THREADS) DRT_PASS=first openroad -no_init -no_splash -exit \
+	  -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/logs/5_2_route_first.log flow/top/route_detail.tcl
+	NUM_THREADS=$(TOP_ROUTE_THREADS) DRT_PASS=second openroad -no_init -no_splash -exit \
 	  -threads $(TOP_ROUTE_THREADS) -log $(TOP_DIR)/logs/5_2_route.log flow/top/route_detail.tcl
 
 # setup and hold repair on the routed database, from extracted parasitics
