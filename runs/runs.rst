@@ -93,6 +93,15 @@ top-route-9 v  top            tree           +0.01     0          -17.29    --  
 top-route-9 v  top            global route   -36.29    -73.5      +6.18     0         not run    lanes within 4.3 ps; 28 min
 top-route-9 v  top            detailed route --        --         --        --        6,757      7 iterations, stopped
 bench-4        top with lanes RTL bench      --        --         --        --        --         99.8% lines, 17 of 20 control
+lane-signoff-9 lane           sign-off       +13.4     0          +1.83     --        0          SIGNOFF PASS, lane rebuilt
+top-route-10 w top            placement      +2.74     0          not run   --        not run    26,910 synth. cells, phi 1.02
+top-route-10 w top            tree           -37.51    -61.5      -13.88    --        not run    2,124 hold buf., 23 min
+top-route-10 w top            global route   +1.11     0          +2.55     0         not run    lanes within 3.1 ps; 12.5 min
+top-route-10 w top            detailed route --        --         --        --        315        first pass, 10 iterations, 60 min
+top-route-10 w top            detailed route --        --         --        --        53         second pass, 12 iterations, 42 min
+top-route-10 w top            ECO, finish    +0.54     0          -3.75     --        53         139 swaps, 4.4% SLVT
+top-signoff-6  top            sign-off       met       0          -3.7      --        313        SIGNOFF FAIL, first pass
+top-signoff-7  top            sign-off       met       0          -3.7      --        54         SIGNOFF FAIL (macros)
 ============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
@@ -107,7 +116,7 @@ run k), top-route-6 (runs m, n and jb, the port register balance, the grid study
 mutants-5 (one record, with the CI timing), lane-route-2 (lanes a to c and
 lane-signoff-6 to lane-signoff-8), top-route-7 (runs p and q on the new
 outline), bist-netlist-1, ir-maps-1, top-route-8 (run r and its trials, run
-s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v), bench-4 (with its coverage and mutants). Wall times in the last column are of the stage named, at the
+s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v), bench-4 (with its coverage and mutants), top-route-10 (run w and its trials, with top-signoff-6). Wall times in the last column are of the stage named, at the
 thread counts of the records. Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are

@@ -1,6 +1,6 @@
 name,figure,value
 csu_lane,bench_accept_permille,1000
-csu_lane,bench_cycles,14462
+csu_lane,bench_cycles,20037
 csu_lane,bench_dispatch_permille,999
 csu_lane,bench_workload_end_ns,6886
 csu_lane,cell_area_um2,3611.31
@@ -10,7 +10,7 @@ csu_lane,excepted_endpoints,0
 csu_lane,exceptions,6
 csu_lane,hold_slack_ns,0.001829
 csu_lane,period_ns,1.111
-csu_lane,power_mw,3.9299
+csu_lane,power_mw,3.96447
 csu_lane,setup_slack_ns,0.013437
 csu_lane,synth_cells,14822
 csu_lane,timed_endpoints,34878
@@ -18,20 +18,23 @@ csu_lane,wire_length_um,142146
 csu_top,bench_accept_permille,1000
 csu_top,bench_bist_cycles,28776
 csu_top,bench_credit_return_cycles,6
-csu_top,bench_cycles,14462
+csu_top,bench_cycles,20037
 csu_top,bench_dispatch_permille,999
 csu_top,bench_idle_latency_cycles,14
+csu_top,bench_one_arm_burst_cycles,19
+csu_top,bench_one_arm_pair_cycles,15
+csu_top,bench_stalled_network_cycles,310
 csu_top,bench_workload_end_ns,6886
-csu_top,cell_area_um2,5113.95
-csu_top,core_area_um2,97170
-csu_top,die_area_um2,99893.8
+csu_top,cell_area_um2,5099.31
+csu_top,core_area_um2,96443.6
+csu_top,die_area_um2,99164.5
 csu_top,excepted_endpoints,528
 csu_top,exceptions,12
-csu_top,hold_slack_ns,-0.025068
+csu_top,hold_slack_ns,-0.003746
 csu_top,max_delays_ns,1.111
 csu_top,period_ns,1.111
-csu_top,power_mw,138.45
-csu_top,setup_slack_ns,-0.049769
-csu_top,synth_cells,26670
-csu_top,timed_endpoints,71628
-csu_top,wire_length_um,768727
+csu_top,power_mw,138.831
+csu_top,setup_slack_ns,0.000542
+csu_top,synth_cells,26881
+csu_top,timed_endpoints,71708
+csu_top,wire_length_um,742846

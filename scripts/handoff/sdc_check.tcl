@@ -19,7 +19,8 @@ set report [open $sdc_file.check w]
 set failed 0
 dict for {figure original} [dict get $record figures] {
   set again [dict get $figures $figure]
-  set verdict [expr {abs($again - $original) <= 0.001 ? "same" : "DIFFERS"}]
+  # the figures are written to 0.001 ps, so the same slack can come back one unit apart in the last place
+  set verdict [expr {abs($again - $original) < 0.0015 ? "same" : "DIFFERS"}]
   if {$verdict ne "same"} {
     incr failed
   }

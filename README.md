@@ -9,11 +9,14 @@ home cluster and sent back to the router. The block is hardened in ASAP7 at
 partition `csu_lane` and 13 SRAM macros.
 
 The design is not signed off. The lane is signed off (SIGNOFF PASS,
-lane-signoff-8). The top on its final outline has not been routed in detail,
-and the top of record for sign-off is still run j on an earlier outline
-(SIGNOFF OPEN, top-signoff-5).
+lane-signoff-9). The top of record is run w on the final outline
+(top-route-10, commit ae16904 for its flow, RTL of commit b8a1bac), routed
+with 53 violations left after two detailed route passes, and its
+sign-off is SIGNOFF FAIL (top-signoff-7): routing, DRC and LVS at those
+violations, static IR, slew, clocks, one hold path of 3.7 ps, and the
+lane's LEF against the one the top's floorplan read (the failed check).
 
-![Run v on the final outline at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-9)](runs/top-grt-v.png)
+![Run w on the final outline at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-10)](runs/top-grt-w.png)
 
 ## Targets and results
 
@@ -31,19 +34,19 @@ says otherwise.
 | BIST on the routed netlists | passes, and reports a stuck bit | passes on run j's top with lane c; a stuck bit in one spawn-in macro is reported for that macro alone | bist-netlist-1, 96e7d48 |
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-4 |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-4 (CI run on 31dccf0) |
-| lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c) |
-| top cells of its own | at most 30,000 | 26,670 synthesized | top-signoff-5, b2cf4ad |
+| lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c), rebuilt in top-route-10 |
+| top cells of its own | at most 30,000 | 26,910 synthesized | top-route-10 (run w) |
 | lane outline | at most 6,450 um2, 58% (57 to 59%) | 6,400.2 um2, 58.5% routed | lane-route-2 |
 | top bounding box, notch | at most 101,000 um2, the middle third of the north edge | 99,165 um2, exactly the middle third | top-route-7, top-route-8 |
-| lane setup and hold, routed | 0 or more | +13.4 ps and +1.83 ps | lane-route-2 (lane c) |
-| top setup and hold after the tree | 0 or more | +0.01 ps and -17.29 ps (lane 3's core input) | top-route-9 (run v), abfb469 |
-| top setup and hold at global route | 0 or more | -36.29 ps (`scan_in[14]` to lane 7) and +6.18 ps | top-route-9 (run v), abfb469 |
-| top global route overflow | none | 0 | top-route-9 (run v), abfb469 |
-| top detailed route violations | none | 6,757 after seven iterations, stopped (run v); 55 on the old outline (run j) | top-route-9, top-route-5 |
-| top setup and hold, extracted | 0 or more | not routed on the new outline; -49.8 ps and -25.1 ps on the old (run j) | top-signoff-5 |
-| static IR drop at 1.25 times the peak | 0.75% lane, 2.25% top, 3% in all | lane 0.202% and 0.229% (lane c), top 2.085% and 2.213% on the 5.4 um grid (trial e1, global route, estimated wires), sums 2.287% and 2.441% (VDD, VSS; estimates) | ir-maps-1, top-route-9 |
-| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-8 |
-| sign-off of the top | SIGNOFF PASS | SIGNOFF OPEN on the old outline: routing, DRC, LVS, slack, slew, clocks and IR | top-signoff-5 |
+| lane setup and hold, routed | 0 or more | +13.4 ps and +1.83 ps | lane-route-2 (lane c), rebuilt in top-route-10 |
+| top setup and hold after the tree | 0 or more | -37.51 ps (the control registers' crossing into the ring node) and -13.88 ps (the lanes' core inputs) | top-route-10 (run w) |
+| top setup and hold at global route | 0 or more | +1.11 ps and +2.55 ps | top-route-10 (run w) |
+| top global route overflow | none | 0 | top-route-10 (run w) |
+| top detailed route violations | none | 53 after two passes of 10 and 12 iterations (315 after the first) | top-route-10 (run w) |
+| top setup and hold, extracted | 0 or more | setup met in every mode and corner; hold -3.7 ps at FF on one endpoint (the ring request synchronizer's scan input) | top-signoff-7 |
+| static IR drop at 1.25 times the peak | 0.75% lane, 2.25% top, 3% in all | lane 0.202% and 0.229%, top 2.077% and 2.443%, sums 2.279% and 2.672% (VDD, VSS; estimates; the top's VSS over) | top-route-10 (run w, own check) |
+| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-9 |
+| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: the lane's LEF (macros); open: routing, DRC, LVS, IR, slack, clocks, slew; 21 checks passed | top-signoff-7 (run w) |
 
 ## What is closed and what is open
 
@@ -70,45 +73,43 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   lane that holds no reservation while another idle lane holds one, and it
   waits for the network (310 and 311 cycles; none over 14 with 57 waiting).
   With all 64 spawn-out slots occupied every task waits by design.
-- No top on the final outline is routed in detail yet. Run v (top-route-9:
-  run r's placement, the top's M5 straps at 5.4 um as in the lane, the
-  lane trunk's repeaters every 20 um) ends its global route stage with no
-  overflow, +6.18 ps of hold and -36.29 ps of setup (`scan_in[14]` to lane
-  7's scan input, timed at the functional period), every lane within 4.3 ps
-  of the middle of its port window and the port registers within 35.2 ps
-  of the mean. Its detailed route fell from 45,463 violations in the first
-  iteration to 6,757 in the seventh and was stopped to end the session, with
-  no routed database written; 7 of every 10 items after the fifth iteration
-  lie in the bank 1 gap and the strip east of it.
-  The M5 straps at 2.7 um held a via stack in every 1.35 um of M3, where
-  the router's shorts to the supplies gathered; the detailed route of the
-  same tree stage fell from 59,839 to 42,929 violations in the first
-  iteration with the straps at 5.4 um, and to 10,855 in the fourth (trial
-  e1d, stopped), at the price of drop (see the IR item below). Most of the
-  rest lie in the strips beside the frame banks, whose vertical layers run
-  at 84% to 94% of capacity; 1,234 of the 4,483 cells in the bank 0 gap are
-  hold buffers (run v) for a 75 ps skew between the spawn-in head and the frame
-  store's write register, not yet changed.
-- Global placement of the top reverts to a snapshot at 19.4% overflow. A
-  slower density penalty (phi 1.02) converges at 0.55, but that placement
-  overflowed global route 1,764 times (run u), so the default stays.
-- The top of record for sign-off is still run j on the old outline
-  (top-signoff-5, SIGNOFF OPEN): routing (55 items), DRC (1 rule), LVS (7
-  shorts), slack (-49.8 ps setup, -25.1 ps hold), slew, clocks and IR. Its
-  sign-off is not repeated, since sign-off would read the new lane's GDS
-  beside run j's views of the old lane, and `make handoff` fails its own
-  lane-view check for the same reason.
-- `make signoff` has not been run end to end. The lane's detailed route
-  takes about an hour at 8 threads, up to 2.3 hours of CPU an iteration and
-  9.4 GB for 20,154 cells, a cause not found (lane-route-2).
+- The top's sign-off on run w is SIGNOFF FAIL on the macros check and open
+  on seven more, with 21 checks passed (top-route-10, top-signoff-7). Its
+  detailed route leaves 53 violations after two passes of 10 and 12
+  iterations (22 in the east strip beside the frame banks, 14 below the
+  banks, 13 at the east lanes' inner edges), which routing, DRC (3 rules, 7
+  markers) and LVS (76 shorts, many among lane 0's core port nets, not
+  traced) read. Static IR reads above the top's 1.8%, worst at
+  the spawn memories' clock buffers on the south edge. One hold path misses
+  by 3.7 ps at FF, from `access_data[27]` to the scan input of the ring
+  request synchronizer's first stage, which the threshold-swap ECO stage
+  cannot mend. 104 pins are over the slew limit at SS, worst lane 6's
+  `scan_in[0]` (443 ps); 11 register clock pins are over 60 ps of slew at TT
+  (worst 100 ps behind the BIST compare gates), and 3 of 528 port registers
+  lie outside the port skew (66.4 ps against 55.6 ps, `u_tx_port.tx_link`).
+- Sign-off's macros check fails on run w because its floorplan read the
+  lane's tree-stage abstract, whose obstructions on the implant layers and
+  on M2 to M6 differ from the routed lane's (11 differences), since the top
+  was placed while the lane routed; `make` builds the top from the routed
+  lane's views, so a rebuild does not carry this.
+- The port registers' clock balance at global route is off: after it had
+  moved clock pins, the setup repair stopped with EST-0104 (inconsistent
+  parasitics state) in run w, and the cause is not found.
+- The frame store's write gate stays 58 ps after the registers' mean at the
+  tree, so the spawn-in head to write register paths still take hold
+  buffers, now HB4xp67 cells (628 hold buffers in the bank 0 gap against
+  1,013 with BUFx2 on the same tree).
+- `make signoff` has not been run end to end. Run w's stages ran from the
+  sources on an empty build in this order, partly by hand (top-route-10):
+  the lane to its views in 78 minutes, and the top from synthesis to its
+  GDS in about 3 hours 40 minutes, with trials beside it.
 - Mutants: one control-logic survivor is argued equivalent without a proof
   and one (the BIST in-flight flag's last compare) is not caught, since the
-  specification's BIST length range contains it (mutants-2).
-- IR figures rest on estimated macro power. The top's model figure on the
-  5.4 um grid (2.085% VDD, 2.213% VSS at 1.25 times the peak) is of a
-  global route database, and sign-off's IR at the workload's power, which
-  read run j 1.869% against 1.8% on the 2.7 um grid, is expected to miss by
-  more on this grid.
+  specification's BIST length range contains it (mutants-2, bench-4).
+- IR figures rest on estimated macro power. With the top's M5 straps at 5.4
+  um, the project's own check at 1.25 times the peak reads the top's VSS at
+  2.443% against its 2.25% share (VDD 2.077%, sums 2.279% and 2.672% against
+  3%, run w).
 
 ## Building and testing
 
