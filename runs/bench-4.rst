@@ -1,5 +1,5 @@
 bench-4: the lone-task flag, the lane choice's own count, and the misses of the 14-cycle limit
-===========================================================================================
+==============================================================================================
 
 ``signoff run --only lock,design,bench`` ran on the top with the sources of
 commit ff2ebfa (RTL of commit b8a1bac). All twelve runs pass.

@@ -31,7 +31,7 @@ says otherwise.
 | spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead, and 310 behind a stalled network with 62 spawns waiting (a lane without a reservation) | bench-4 |
 | release to receive credit, block full | at most 6 cycles | 6 | bench-4 |
 | March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-4 |
-| BIST on the routed netlists | passes, and reports a stuck bit | passes on run j's top with lane c; a stuck bit in one spawn-in macro is reported for that macro alone | bist-netlist-1, 96e7d48 |
+| BIST on the routed netlists | passes, and reports a stuck bit | passes on run w's top with the rebuilt lane in 28,776 cycles from 3 starts; a stuck bit in one spawn-in macro is reported for that macro alone | top-route-10 (run w) |
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-4 |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-4 (CI run on 31dccf0) |
 | lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c), rebuilt in top-route-10 |
