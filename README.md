@@ -10,7 +10,7 @@ partition `csu_lane` and 13 SRAM macros.
 
 The design is not signed off. The lane is signed off (SIGNOFF PASS,
 lane-signoff-9). The top of record is run w on the final outline
-(top-route-10, commit ae16904 for its flow, RTL of commit b8a1bac), routed
+(top-route-10, the flow of commit 9621841, RTL of commit b8a1bac), routed
 with 53 violations left after two detailed route passes, and its
 sign-off is SIGNOFF FAIL (top-signoff-7): routing, DRC and LVS at those
 violations, static IR, slew, clocks, one hold path of 3.7 ps, and the
@@ -99,6 +99,8 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   tree, so the spawn-in head to write register paths still take hold
   buffers, now HB4xp67 cells (628 hold buffers in the bank 0 gap against
   1,013 with BUFx2 on the same tree).
+- The IR maps in `runs/` are of ir-maps-1 and were not drawn again for
+  run w (`make ir-maps` not run); the drop figures above are run w's.
 - `make signoff` has not been run end to end. Run w's stages ran from the
   sources on an empty build in this order, partly by hand (top-route-10):
   the lane to its views in 78 minutes, and the top from synthesis to its
