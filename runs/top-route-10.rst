@@ -256,6 +256,15 @@ and passed its own checks, the lane-view check among them, after its SDC
 check was given one unit of tolerance in the last printed place (it had
 failed on 21.044 against 21.045 ps); it took 36 minutes.
 
+``make ir-maps`` on run w (ir-maps-2, ``IR_MAPS_DIR=build/ir_maps_2``, the
+pictures drawn again with ``--run ir-maps-2`` into ``runs/``) gives the
+figures of the IR check above. The top's five worst VSS points lie at
+u_spawn_in_ram3's and u_spawn_in_ram1's clock buffers (2.443% and 2.162%)
+and in the frame bank 0 gap (2.277%, 1.986% and 1.943%), where the gap's
+cells stand between the banks with no bump over them.
+
+.. image:: ir-top-VSS.png
+
 Not run
 -------
 

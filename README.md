@@ -99,8 +99,9 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   tree, so the spawn-in head to write register paths still take hold
   buffers, now HB4xp67 cells (628 hold buffers in the bank 0 gap against
   1,013 with BUFx2 on the same tree).
-- The IR maps in `runs/` are of ir-maps-1 and were not drawn again for
-  run w (`make ir-maps` not run); the drop figures above are run w's.
+- The IR maps in `runs/` are run w's (ir-maps-2, in top-route-10): the top's
+  VSS drop is worst in the frame bank 0 gap and at the spawn-in memories'
+  clock buffers, which hold every point over 1.9%.
 - `make signoff` has not been run end to end. Run w's stages ran from the
   sources on an empty build in this order, partly by hand (top-route-10):
   the lane to its views in 78 minutes, and the top from synthesis to its
