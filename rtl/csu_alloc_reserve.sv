@@ -15,7 +15,8 @@ module csu_alloc_reserve
   input  logic [6:0] spawn_out_count,
 
   output logic [7:0] rsv_grant,
-  output logic [6:0] rsv_granted
+  output logic [6:0] rsv_granted,
+  output logic [7:0] rsv_left
 );
 
   logic [7:0][3:0] held;
@@ -39,6 +40,13 @@ module csu_alloc_reserve
     for (int k = 0; k < LANES; k++) begin
       want[k] = (lane_enable[k] | lane_holding[k]) & (held[k] < allowance);
       consumed[k] = spawn_written & (spawn_lane == 3'(k));
+    end
+  end
+
+  // lanes that still hold a reservation after this cycle's returns and consumed spawns, for the lane choice
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      rsv_left[k] = held[k] > 4'(rsv_return[k]) + 4'(consumed[k]);
     end
   end
 

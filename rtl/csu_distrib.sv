@@ -12,6 +12,7 @@ module csu_distrib
   input  logic [7:0]  lane_enable,
   input  logic [7:0]  desc_credit,
   input  logic [7:0]  release_valid,
+  input  logic [7:0]  reserved,
 
   output logic [7:0]  desc_valid,
   output logic [63:0] desc_data,
@@ -73,12 +74,15 @@ module csu_distrib
     end
   end
 
-  // fewest tasks held, ties as above
+  // fewest tasks held, then a lane that holds a reservation before one that holds none, then ties as above
+  // an idle lane without a reservation gets none while reservations granted + occupied spawn-out slots is 64
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
         if (i == j) begin
           beats[i][j] = 1'b1;
+        end else if (reserved[i] != reserved[j]) begin
+          beats[i][j] = ~eligible[j] | (held_next[i] < held_next[j]) | ((held_next[i] == held_next[j]) & reserved[i]);
         end else if (i / 4 != j / 4) begin
           beats[i][j] = ~eligible[j] | (held_next[i] < held_next[j]) | ((held_next[i] == held_next[j]) & first_arm[i]);
         end else if (after_last[i] != after_last[j]) begin

@@ -182,6 +182,7 @@ module csu_top (
   // central side of the arms
   logic [7:0]           desc_valid;
   logic [7:0]           lane_holding;
+  logic [7:0]           lane_reserved;
   logic [7:0]           lane_alone;
   logic [63:0]          desc_data;
   logic [7:0]           rsv_grant;
@@ -446,7 +447,8 @@ module csu_top (
     .spawn_sent      (spawn_sent),
     .spawn_out_count (spawn_out_count),
     .rsv_grant       (rsv_grant),
-    .rsv_granted     (rsv_granted)
+    .rsv_granted     (rsv_granted),
+    .rsv_left        (lane_reserved)
   );
 
   // frame store
@@ -586,6 +588,7 @@ module csu_top (
     .lane_enable   (lane_enable),
     .desc_credit   (desc_credit),
     .release_valid (rel_valid),
+    .reserved      (lane_reserved),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
     .holding       (lane_holding),

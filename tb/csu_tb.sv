@@ -1326,6 +1326,81 @@ module csu_tb;
     end
   endtask
 
+  // a lane disabled while idle returns every reservation, and spawns then wait behind a stalled network, so that once
+  // the lane is enabled again reservations granted + occupied spawn-out slots is 64 and it gets none back; single
+  // tasks that follow must go to the idle lanes that hold the reservations and be offered within 14 cycles
+  task automatic starved_lane(int lane, int spawns);
+    bit [31:0] value;
+    longint start;
+    int waiting;
+    int granted;
+    int offered_lane;
+    longint worst;
+    drain("order_stall");
+    reg_write(LANE_ENABLE, 32'hFF);
+    cycles(200);
+    reg_write(LANE_ENABLE, 32'hFF & ~(32'd1 << lane));
+    cycles(40);
+
+    // every task ends with a spawn within two cycles; the spawns beyond the block's send credits wait
+    u_cores.duration_min = 1;
+    u_cores.duration_max = 2;
+    u_cores.spawn_rate = 100;
+    u_router.tx_stall = 1'b1;
+    waiting = spawns - u_router.tx_block_credits;
+    u_router.rx_budget = spawns;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while ((u_router.rx_budget != 0 || u_scoreboard.pending_flit.num() != 0 || u_scoreboard.running_total() != 0)
+           && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    u_router.rx_rate = 0;
+    cycles(40);
+    if (u_scoreboard.pending_flit.num() != 0 || u_scoreboard.running_total() != 0 || u_scoreboard.expect_flit.num() != waiting) begin
+      fail($sformatf("lane %0d starved: %0d tasks waiting, %0d running and %0d spawns waiting, expected %0d spawns only",
+                     lane, u_scoreboard.pending_flit.num(), u_scoreboard.running_total(), u_scoreboard.expect_flit.num(), waiting));
+      return;
+    end
+
+    // from here every task ends without a spawn
+    u_cores.spawn_rate = 0;
+    reg_write(LANE_ENABLE, 32'hFF);
+    cycles(20);
+    reg_read(OCCUPANCY, value);
+    granted = int'(value[22:16]);
+    $display("lane %0d enabled again with %0d spawns waiting, %0d reservations granted and %0d frames in use",
+             lane, waiting, granted, value[9:0]);
+    if (granted + waiting != 64 || value[9:0] != 0)
+      fail($sformatf("lane %0d starved: %0d reservations granted and %0d frames in use with %0d spawns waiting, expected %0d and 0",
+                     lane, granted, value[9:0], waiting, 64 - waiting));
+
+    // single tasks, each ended before the next; a task not offered in 300 cycles lets the network go on
+    worst = -1;
+    for (int probe = 0; probe < 8; probe++) begin
+      watch_start(1);
+      u_router.rx_budget = 1;
+      u_router.rx_rate = 100;
+      start = u_scoreboard.cycle;
+      while (u_scoreboard.watch_offered == 0 && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+      if (u_scoreboard.watch_offered == 0) begin
+        fail($sformatf("lane %0d starved: task %0d with %0d spawns waiting not offered in 300 cycles", lane, probe, waiting));
+        u_router.tx_stall = 1'b0;
+        return;
+      end
+      offered_lane = -1;
+      for (int k = 0; k < 8; k++) begin
+        if (u_scoreboard.watch_lanes[k]) offered_lane = k;
+      end
+      if (u_scoreboard.watch_worst > worst) worst = u_scoreboard.watch_worst;
+      $display("  task %0d offered on lane %0d after %0d cycles", probe, offered_lane, u_scoreboard.watch_worst);
+      if (u_scoreboard.watch_worst > 14)
+        fail($sformatf("lane %0d starved: task %0d offered on lane %0d after %0d cycles", lane, probe, offered_lane, u_scoreboard.watch_worst));
+      while (u_scoreboard.running_total() != 0 && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+      cycles(40);
+    end
+    $display("lane %0d enabled again with %0d spawns waiting: single tasks offered within %0d cycles", lane, waiting, worst);
+    u_router.tx_stall = 1'b0;
+  endtask
+
   task automatic test_order_stall();
     int count;
     longint dispatched_start;
@@ -1412,6 +1487,13 @@ module csu_tb;
     stalled_spawn(63, latency);
     stalled_spawn(64, latency);
     quiet_check("order_stall, stalled network");
+
+    // an idle lane without reservations beside idle lanes that hold them
+    starved_lane(1, 29);
+    starved_lane(4, 30);
+    starved_lane(4, 31);
+    drain("order_stall");
+    quiet_check("order_stall, starved lane");
   endtask
 
   task automatic progress(string where, int span, int minimum);

@@ -76,6 +76,13 @@ module csu_tb_scoreboard #(
   int reserve_now = 64;
   longint reserve_settle = 0;
   bit reserve_pending = 1'b0;
+  // after a write, a lane's tasks bound before it (in the dispatch register and the skid buffer behind it) leave
+  // only as its core takes them, so each lane settles from the cycle its dispatch register is empty or has been
+  // taken twice since the write
+  int reserve_span = 0;
+  bit lane_cleared [8];
+  int lane_takes [8];
+  longint lane_settle [8];
   bit link_known = 1'b0;
   bit link_rx_expect = 1'b0;
   bit link_tx_expect = 1'b0;
@@ -214,6 +221,12 @@ module csu_tb_scoreboard #(
     reserve_now = value;
     reserve_pending = 1'b0;
     reserve_settle = cycle + settle;
+    reserve_span = settle;
+    for (int k = 0; k < 8; k++) begin
+      lane_cleared[k] = 1'b0;
+      lane_takes[k] = 0;
+      lane_settle[k] = reserve_settle;
+    end
   endfunction
 
   function automatic void link_begin();
@@ -271,6 +284,11 @@ module csu_tb_scoreboard #(
     lanes_disabled_counting = 8'h00;
     reserve_now = 64;
     reserve_pending = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      lane_cleared[k] = 1'b1;
+      lane_takes[k] = 0;
+      lane_settle[k] = reserve_settle;
+    end
     link_rx_expect = 1'b0;
     link_tx_expect = 1'b0;
     link_known = 1'b1;
@@ -285,6 +303,7 @@ module csu_tb_scoreboard #(
   task automatic sample(longint e);
     int offered;
     int reserved;
+    bit settled;
 
     // reset edges
     if (!core_rst_n && reset_previous) begin
@@ -330,15 +349,22 @@ module csu_tb_scoreboard #(
 
     // reservations of offered and running tasks and unsent spawns
     offered = 0;
+    settled = 1'b1;
     for (int k = 0; k < 8; k++) begin
+      if (!lane_cleared[k] && (!dsp_valid[k] || lane_takes[k] >= 2)) begin
+        lane_cleared[k] = 1'b1;
+        if (e + reserve_span > lane_settle[k]) lane_settle[k] = e + reserve_span;
+      end
+      if (!lane_cleared[k] && dsp_valid[k] && dsp_ready[k]) lane_takes[k]++;
+      if (!lane_cleared[k] || e <= lane_settle[k]) settled = 1'b0;
       offered += dsp_valid[k];
       if (dsp_valid[k] + running[k] > 8) fail($sformatf("lane %0d has %0d tasks between dispatch register and end", k, dsp_valid[k] + running[k]));
-      if (!reserve_pending && e > reserve_settle && dsp_valid[k] + running[k] > reserve_now / 8)
+      if (!reserve_pending && lane_cleared[k] && e > lane_settle[k] && dsp_valid[k] + running[k] > reserve_now / 8)
         fail($sformatf("lane %0d has %0d tasks past its dispatch register, allowance %0d", k, dsp_valid[k] + running[k], reserve_now / 8));
     end
     reserved = offered + running_total();
     if (reserved + expect_flit.num() > 64) fail($sformatf("%0d tasks past dispatch and %0d unsent spawns exceed 64 spawn-out places", reserved, expect_flit.num()));
-    if (!reserve_pending && e > reserve_settle && reserved > reserve_now)
+    if (!reserve_pending && settled && reserved > reserve_now)
       fail($sformatf("%0d reservations in use, RESERVE_SIZE is %0d", reserved, reserve_now));
 
     // receive port
