@@ -314,7 +314,7 @@ class Model:
         write_bank = write[0][0] if write else None
         self.decide_reads(now, write_bank)
         allocated = self.decide_allocation(now, central_q, write_bank)
-        self.decide_distribution(now, tasks_held_q, desc_credits_q)
+        self.decide_distribution(now, tasks_held_q, desc_credits_q, held_q)
         for lane in self.lanes:
             self.decide_lane(now, lane)
         self.decide_router(now)
@@ -509,7 +509,7 @@ class Model:
             return False
         return True
 
-    def decide_distribution(self, now, tasks_held_q, desc_credits_q):
+    def decide_distribution(self, now, tasks_held_q, desc_credits_q, held_q):
         task = self.central.head
         bypass = task is None and len(self.central) == 0 and self.descriptor_push is not None
         if bypass:
@@ -521,8 +521,11 @@ class Model:
             k = (self.distribution_pointer + offset) % LANES
             if not self.lane_enable[k] or desc_credits_q[k] == 0:
                 continue
-            if best is None or tasks_held_q[k] < tasks_held_q[best]:
+            # fewest tasks held, then a lane that holds a reservation, then round robin
+            key = (tasks_held_q[k], held_q[k] == 0)
+            if best is None or key < best_key:
                 best = k
+                best_key = key
         if best is None:
             return
         self.desc_credits[best] -= 1

@@ -1401,6 +1401,62 @@ module csu_tb;
     u_router.tx_stall = 1'b0;
   endtask
 
+  // the case that stays a miss: the only idle lane holds no reservation and none can be granted, since the busy
+  // lanes hold 56 and 8 spawns wait behind the stalled network; the task waits until the busy lanes' tasks end
+  // (here 200 cycles after it arrives) and return reservations, so the cycles are printed rather than checked
+  task automatic starved_busy(output longint latency);
+    bit [31:0] value;
+    longint start;
+    latency = -1;
+    drain("order_stall");
+    reg_write(LANE_ENABLE, 32'hFD);
+    cycles(40);
+    u_cores.duration_min = 1;
+    u_cores.duration_max = 2;
+    u_cores.spawn_rate = 100;
+    u_router.tx_stall = 1'b1;
+    u_router.rx_budget = u_router.tx_block_credits + 8;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while ((u_router.rx_budget != 0 || u_scoreboard.pending_flit.num() != 0 || u_scoreboard.running_total() != 0)
+           && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    cycles(40);
+
+    // one task held at each enabled core, each bound to one of its lane's eight reservations
+    u_cores.spawn_rate = 0;
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b1;
+    u_router.rx_budget = 7;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.running_total() != 7 && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    u_router.rx_rate = 0;
+    reg_write(LANE_ENABLE, 32'hFF);
+    cycles(20);
+    reg_read(OCCUPANCY, value);
+    $display("lane 1 enabled again beside 7 busy lanes, %0d spawns waiting, %0d reservations granted",
+             u_scoreboard.expect_flit.num(), value[22:16]);
+    if (u_scoreboard.running_total() != 7 || u_scoreboard.expect_flit.num() != 8 || value[22:16] != 56) begin
+      fail($sformatf("starved busy: %0d tasks running, %0d spawns waiting and %0d reservations granted, expected 7, 8 and 56",
+                     u_scoreboard.running_total(), u_scoreboard.expect_flit.num(), value[22:16]));
+      for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
+      return;
+    end
+
+    watch_start(1);
+    u_router.rx_budget = 1;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    cycles(200);
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
+    while (u_scoreboard.watch_offered == 0 && u_scoreboard.cycle < start + 1200) @(negedge core_clk);
+    if (u_scoreboard.watch_offered == 0) begin
+      fail("starved busy: task not offered 1000 cycles after the busy lanes' tasks were let end");
+      return;
+    end
+    latency = u_scoreboard.watch_worst;
+    $display("  task offered on lanes %02x after %0d cycles, the busy lanes' tasks let end after 200", u_scoreboard.watch_lanes, latency);
+    u_router.tx_stall = 1'b0;
+  endtask
+
   task automatic test_order_stall();
     int count;
     longint dispatched_start;
@@ -1492,6 +1548,8 @@ module csu_tb;
     starved_lane(1, 29);
     starved_lane(4, 30);
     starved_lane(4, 31);
+    starved_busy(latency);
+    $display("FIGURE starved_lane_cycles %0d", latency);
     drain("order_stall");
     quiet_check("order_stall, starved lane");
   endtask
