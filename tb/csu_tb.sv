@@ -1457,6 +1457,52 @@ module csu_tb;
     u_router.tx_stall = 1'b0;
   endtask
 
+  // an idle lane enabled again without reservations while the block has room: the busy lanes hold their
+  // allowance, so it is granted one at once; a task that arrives around the write must still be offered in 14 cycles
+  task automatic enable_sweep(inout longint worst);
+    longint start;
+    drain("order_stall");
+    u_cores.duration_min = 1;
+    u_cores.duration_max = 2;
+    u_cores.spawn_rate = 0;
+    for (int offset = 0; offset < 120; offset += 3) begin
+      reg_write(LANE_ENABLE, 32'hFD);
+      cycles(60);
+      for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b1;
+      u_router.rx_budget = 7;
+      u_router.rx_rate = 100;
+      start = u_scoreboard.cycle;
+      while (u_scoreboard.running_total() != 7 && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+      u_router.rx_rate = 0;
+      cycles(20);
+      fork
+        reg_write(LANE_ENABLE, 32'hFF);
+        begin
+          cycles(offset);
+          watch_start(1);
+          u_router.rx_budget = 1;
+          u_router.rx_rate = 100;
+        end
+      join
+      // a task chosen before the write takes effect goes to a busy lane and waits behind its held task
+      start = u_scoreboard.cycle;
+      while (u_scoreboard.watch_offered == 0 && u_scoreboard.cycle < start + 100) @(negedge core_clk);
+      for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
+      while (u_scoreboard.watch_offered == 0 && u_scoreboard.cycle < start + 1000) @(negedge core_clk);
+      u_router.rx_rate = 0;
+      if (u_scoreboard.watch_offered == 0) begin
+        fail($sformatf("lane 1 enabled again: task %0d cycles after the write began not offered", offset));
+      end else if (u_scoreboard.watch_lanes == 8'h02) begin
+        if (u_scoreboard.watch_worst > worst) worst = u_scoreboard.watch_worst;
+        if (u_scoreboard.watch_worst > 14)
+          fail($sformatf("lane 1 enabled again: task %0d cycles after the write began offered after %0d cycles", offset, u_scoreboard.watch_worst));
+      end else begin
+        $display("  task %0d cycles after the write began went to lanes %02x, before the write took effect", offset, u_scoreboard.watch_lanes);
+      end
+      drain("order_stall");
+    end
+  endtask
+
   task automatic test_order_stall();
     int count;
     longint dispatched_start;
@@ -1548,6 +1594,10 @@ module csu_tb;
     starved_lane(1, 29);
     starved_lane(4, 30);
     starved_lane(4, 31);
+    starved_lane(3, 30);
+    latency = -1;
+    enable_sweep(latency);
+    $display("lane enabled again with room: tasks offered within %0d cycles", latency);
     starved_busy(latency);
     $display("FIGURE starved_lane_cycles %0d", latency);
     drain("order_stall");
