@@ -422,3 +422,33 @@ change after the freeze at commit b2cf4ad, with top-route-7 as its reason.
      - no run. No run record includes the change, and it has not been
        synthesized, placed or routed, so its effect on the path is not
        measured.
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 18 12
+
+   * - Case
+     - Finding
+     - Fix
+     - Covered by
+     - Status
+   * - Idle lane without a reservation (high)
+     - Lane 1 is disabled while idle and returns its 8 reservations, 29
+       spawns then leave 13 waiting for a stalled network, and lane 1 is
+       enabled again. Reservations granted plus occupied spawn-out slots is
+       64, so lane 1 gets none back, while the other seven idle lanes hold
+       51. The lane choice looked at tasks held alone, so a single task
+       could go to lane 1 and wait for the network, with seven idle lanes
+       holding reservations.
+     - Among lanes with the fewest tasks, one that holds a reservation goes
+       first (specification, section Lane choice). The miss stays where no
+       idle lane holds a reservation and none can be granted (interface,
+       Lane choice).
+     - order_stall (starved lanes 1, 4 and 3 with 13 to 15 spawns waiting,
+       each task within 14 cycles; fails on the RTL before with 14
+       waiting), bench-5
+     - closed for the case; the remaining miss is measured and printed
+       (``starved_lane_cycles``)

@@ -229,14 +229,15 @@ is free.
 
 Lane choice. Each descriptor goes to an enabled lane that has room in its
 local queue. Among those, it goes to the lane with the fewest tasks held (in
-its local queue, staging, dispatch stage or running at the core), and ties go
+its local queue, staging, dispatch stage or running at the core), then to a
+lane that holds a spawn reservation before one that holds none, and ties go
 round robin. A descriptor sent in one cycle already counts for the choice of
 the next. A task that arrives with a free frame and an idle enabled lane (one
 that holds no task) is offered on the dispatch port of an idle lane within 14
 cycles (if ``rx_valid`` is sampled at edge e, ``core<k>_dsp_valid`` is high
 at edge e + 14 at the latest), except when tasks arrive in consecutive
-cycles for the idle lanes of one arm, and while a stalled network leaves
-nearly every spawn-out slot occupied. The two misses are:
+cycles for the idle lanes of one arm, and while no idle enabled lane holds a
+spawn reservation and none can be granted. The two misses are:
 
 * Tasks in consecutive cycles for the idle lanes of one arm. An arm's frame
   bus carries one frame every two cycles, so the later tasks of such a burst
@@ -245,17 +246,20 @@ nearly every spawn-out slot occupied. The two misses are:
   holding none, bursts of four tasks in consecutive cycles were offered
   within 19 cycles (14, 19, 18 and 17 cycles at worst for the first to the
   fourth task) and bursts of two within 15 (bench-4).
-* The network stalled. The lane choice does not look at reservations, so a
-  task can go to an idle lane that holds none while another idle lane holds
-  one, and it is then offered only when the network takes spawns. With
-  ``RESERVE_SIZE`` at 64, ``tx_credit`` withheld and every task ended, single
-  tasks reached the lanes holding the reservations left within 14 cycles
-  (two with 62 spawns waiting, one with 63), and the next task waited for
-  the network (310 and 311 cycles, with the network released 300 cycles
-  after it arrived). With 57 spawns waiting, eight tasks in a row took 14
-  cycles each (bench-4). No task is lost. With all 64 slots occupied no
-  reservation exists, and the spawn reservation holds every task back by
-  design, so that case is an exception to the limit.
+* No idle lane holds a reservation. A lane holds none after it has returned
+  its reservations while disabled and empty, or after its spawns have
+  consumed them, and it gets one only while reservations granted plus
+  occupied spawn-out slots is below 64 (see ``RESERVE_SIZE``). When every
+  idle enabled lane holds none and that sum is 64, the reservations are held
+  by busy lanes or the slots by spawns waiting for the network, and a task
+  sent to an idle lane is offered only after a task ends without a spawn or
+  the network takes a spawn. With ``RESERVE_SIZE`` at 64, seven lanes each
+  running a task and holding 56 reservations between them, 8 spawns waiting
+  for a stalled network and the eighth lane enabled again without
+  reservations, a task was offered 210 cycles after it arrived, 10 cycles
+  after the running tasks were let end (bench-5). With all 64 slots occupied
+  no reservation exists, and the spawn reservation holds every task back by
+  design. No task is lost.
 
 Running allowance. A task is offered only against a spawn reservation, so a
 lane has at most ``RESERVE_SIZE`` / 8 (rounded down) reservations, counting
@@ -493,7 +497,8 @@ Two or more lanes have a spawn ready    One grant a cycle over all eight lanes, 
 Two or more lanes release frames in     All releases are accepted in that cycle, and each returns
 one cycle                               its credit as the admission limit allows.
 Two lanes could take the next           The lane with the fewest tasks held, counting a descriptor
-descriptor                              sent in the cycle before; ties round robin.
+descriptor                              sent in the cycle before, then one that holds a spawn
+                                        reservation; ties round robin.
 A ring access meets a core reset        Completed once, or aborted; after an aborted one the
                                         registers hold their reset values.
 A ring access meets a ring reset        No response; the register changed once or not at all.

@@ -213,15 +213,20 @@ in consecutive cycles all go to that arm, and the later ones wait for its
 frame bus, which carries one frame every two cycles. Bursts of four spawns
 into one arm's idle lanes while the other arm's lanes read ahead were
 offered within 19 cycles, and bursts of two within 15 (bench-4). The second
-case is a stalled network that leaves nearly every spawn-out slot occupied,
-so that fewer reservations can be granted than there are idle lanes (see
-`Spawn reservations`_). The lane choice does not look at reservations, so a
-spawn can go to an idle lane that holds none while another idle lane holds
-one, and it is offered only when the network takes spawns (310 cycles with
-62 spawns waiting and 311 with 63, where the network was released 300 cycles
-after the spawn; with 57 waiting, eight spawns in a row took 14 cycles,
-bench-4). With all 64 slots occupied no reservation exists, and every task
-is held back by design.
+case is an idle lane that holds no reservation and can get none: every idle
+enabled lane holds none, and reservations granted plus occupied spawn-out
+slots is 64 (see `Spawn reservations`_), with the reservations held by busy
+lanes or the slots by spawns waiting for the network. A lane comes to hold
+none after it has returned its reservations while disabled and empty, or
+after its spawns have consumed them. The lane choice sends a spawn to an
+idle lane that holds a reservation while one exists (see `Lane choice`_),
+and a spawn sent to an idle lane without one is offered only after a task
+ends without a spawn or the network takes a spawn. With seven lanes each
+running a task and holding 56 reservations, 8 spawns waiting for a stalled
+network and the eighth lane enabled again without reservations, a spawn was
+offered 210 cycles after it arrived, 10 cycles after the running tasks were
+let end (bench-5). With all 64 slots occupied no reservation exists, and
+every task is held back by design.
 
 Release-to-credit latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,11 +532,16 @@ separate count per lane of descriptors sent minus frames released. It covers
 the local queue, staging, the dispatch stage and the tasks running at the
 core. The choice is registered in the cycle before the send that uses it, and
 it compares the counts after that cycle's send and releases, so a descriptor
-sent in one cycle counts for the choice of the next. Ties go to a lane of the
-arm that did not take the last descriptor, and round robin among the lanes of
-an arm. Tied lanes thus alternate between the two frame buses, also when a
-busy lane is passed over. An idle lane holds no task, so a new task never
-waits behind a busy lane while another lane is idle.
+sent in one cycle counts for the choice of the next. Among lanes with the
+fewest tasks, one that holds a spawn reservation goes before one that holds
+none, so an idle lane that has returned its reservations, or whose spawns
+have consumed them, takes a task only when no idle lane holds one. The top
+reads this from its own count of each lane's reservations after the cycle's
+returns and consumed spawns (see `Spawn reservations`_). Remaining ties go to
+a lane of the arm that did not take the last descriptor, and round robin
+among the lanes of an arm. Tied lanes thus alternate between the two frame
+buses, also when a busy lane is passed over. An idle lane holds no task, so a
+new task never waits behind a busy lane while another lane is idle.
 
 Egress
 ------
@@ -1325,7 +1335,18 @@ order_stall      Priority and age order at each dispatch port, and ``tx_credit``
                  spawn must leave first, for four pairs of lanes. Spawns into
                  the idle block with 57, 62, 63 and 64 spawns waiting for the
                  stalled network are measured and printed
-                 (``stalled_network_cycles`` for 62), not checked.
+                 (``stalled_network_cycles`` for 62), not checked. Then an
+                 idle lane (1, 4, 4 and 3) is disabled so that it returns its
+                 reservations, 13, 14, 15 and 14 spawns are left waiting for
+                 the stalled network, the lane is enabled again, and eight
+                 single tasks must each be offered within 14 cycles. An idle
+                 lane enabled again beside seven lanes holding a task each,
+                 with the block's room left, and a task 0 to 117 cycles after
+                 the write began: a task that goes to that lane is offered
+                 within 14 cycles. Last, the same lane beside seven busy
+                 lanes holding 56 reservations with 8 spawns waiting, where
+                 a task waits until the busy tasks end: measured and printed
+                 (``starved_lane_cycles``), not checked.
 reserve_size     Writes of 4, 8 and 64 under traffic, with refusal, progress and
                  the invariants.
 lane_control     Lane enables under traffic, and the receive enable cleared in
