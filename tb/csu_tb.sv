@@ -1503,6 +1503,65 @@ module csu_tb;
     end
   endtask
 
+  // two idle lanes of one arm, lane 1 holding reservations and lane 3 none, every other lane holding a task: each
+  // single task must go to lane 1 whatever the round robin's place, and be offered within 14 cycles
+  task automatic starved_pair();
+    bit [31:0] value;
+    longint start;
+    drain("order_stall");
+    reg_write(LANE_ENABLE, 32'hF7);
+    cycles(40);
+    u_cores.duration_min = 1;
+    u_cores.duration_max = 2;
+    u_cores.spawn_rate = 100;
+    u_router.tx_stall = 1'b1;
+    u_router.rx_budget = u_router.tx_block_credits + 8;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while ((u_router.rx_budget != 0 || u_scoreboard.pending_flit.num() != 0 || u_scoreboard.running_total() != 0)
+           && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    cycles(40);
+
+    // a task held at each enabled core, then lane 1's ends with a spawn, so lane 1 is idle with 7 reservations
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b1;
+    u_router.rx_budget = 7;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.running_total() != 7 && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    u_router.rx_rate = 0;
+    u_cores.hold[1] = 1'b0;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.running[1] != 0 && u_scoreboard.cycle < start + 2000) @(negedge core_clk);
+    cycles(20);
+    reg_write(LANE_ENABLE, 32'hFF);
+    cycles(20);
+    reg_read(OCCUPANCY, value);
+    if (u_scoreboard.running_total() != 6 || u_scoreboard.expect_flit.num() != 9 || value[22:16] != 55) begin
+      fail($sformatf("starved pair: %0d tasks running, %0d spawns waiting and %0d reservations granted, expected 6, 9 and 55",
+                     u_scoreboard.running_total(), u_scoreboard.expect_flit.num(), value[22:16]));
+    end else begin
+      // each task ends with a spawn that waits, so no reservation comes back
+      for (int probe = 0; probe < 4; probe++) begin
+        watch_start(1);
+        u_router.rx_budget = 1;
+        u_router.rx_rate = 100;
+        start = u_scoreboard.cycle;
+        while (u_scoreboard.watch_offered == 0 && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+        u_router.rx_rate = 0;
+        if (u_scoreboard.watch_offered == 0) begin
+          fail($sformatf("starved pair: task %0d not offered in 300 cycles", probe));
+          break;
+        end
+        if (u_scoreboard.watch_worst > 14 || u_scoreboard.watch_lanes != 8'h02)
+          fail($sformatf("starved pair: task %0d offered on lanes %02x after %0d cycles, expected lane 1 within 14",
+                         probe, u_scoreboard.watch_lanes, u_scoreboard.watch_worst));
+        while (u_scoreboard.running[1] != 0 && u_scoreboard.cycle < start + 1000) @(negedge core_clk);
+        cycles(20);
+      end
+    end
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b0;
+    u_router.tx_stall = 1'b0;
+  endtask
+
   task automatic test_order_stall();
     int count;
     longint dispatched_start;
@@ -1595,6 +1654,7 @@ module csu_tb;
     starved_lane(4, 30);
     starved_lane(4, 31);
     starved_lane(3, 30);
+    starved_pair();
     latency = -1;
     enable_sweep(latency);
     $display("lane enabled again with room: tasks offered within %0d cycles", latency);
