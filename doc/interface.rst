@@ -256,7 +256,7 @@ spawn reservation and none can be granted. The two misses are:
   the network takes a spawn. With ``RESERVE_SIZE`` at 64, seven lanes each
   running a task and holding 56 reservations between them, 8 spawns waiting
   for a stalled network and the eighth lane enabled again without
-  reservations, a task was offered 210 cycles after it arrived, 10 cycles
+  reservations, a task was offered 209 cycles after it arrived, 9 cycles
   after the running tasks were let end (bench-5). With all 64 slots occupied
   no reservation exists, and the spawn reservation holds every task back by
   design. No task is lost.

@@ -224,7 +224,7 @@ and a spawn sent to an idle lane without one is offered only after a task
 ends without a spawn or the network takes a spawn. With seven lanes each
 running a task and holding 56 reservations, 8 spawns waiting for a stalled
 network and the eighth lane enabled again without reservations, a spawn was
-offered 210 cycles after it arrived, 10 cycles after the running tasks were
+offered 209 cycles after it arrived, 9 cycles after the running tasks were
 let end (bench-5). With all 64 slots occupied no reservation exists, and
 every task is held back by design.
 

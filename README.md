@@ -26,11 +26,11 @@ says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-4 |
-| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-4 |
-| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead, and 310 behind a stalled network with 62 spawns waiting (a lane without a reservation) | bench-4 |
-| release to receive credit, block full | at most 6 cycles | 6 | bench-4 |
-| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-4 |
+| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-5 |
+| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-5 |
+| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead (bench-4), and 209 while no idle lane holds a spawn reservation and none can be granted (seven busy lanes holding 56, 8 spawns waiting) | bench-5 |
+| release to receive credit, block full | at most 6 cycles | 6 | bench-5 |
+| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-5 |
 | BIST on the routed netlists | passes, and reports a stuck bit | passes on run w's top with the rebuilt lane in 28,776 cycles from 3 starts; a stuck bit in one spawn-in macro is reported for that macro alone | top-route-10 (run w) |
 | line and branch coverage | 90% each | 99.8% and 99.7% | bench-4 |
 | mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-4 (CI run on 31dccf0) |
@@ -51,11 +51,12 @@ says otherwise.
 ## What is closed and what is open
 
 Closed: specification, interface and design review; reference model; RTL
-of every unit at full size, frozen at commit b2cf4ad and changed twice since
+of every unit at full size, frozen at commit b2cf4ad and changed three times since
 (the frame store's `bank_busy` register, commit 9b49d2d, exactly equivalent to
 the registers it copies and checked by an assertion; the frame store's
 lone-task flag and the lane choice's count of its own send, commit b8a1bac,
-each with a test that fails on the RTL before it, bench-4); the testbench
+bench-4; the lane choice's reservation rank, commit fa74110, bench-5; each
+with a test that fails on the RTL before it); the testbench
 with coverage and mutants over their bars; constraints for the four modes at both levels; the lane at 58% of its
 outline through routing, its hold ECO stage, GDS, views and sign-off; the
 top's outline with the notch exactly the middle third of the north edge;
@@ -65,14 +66,16 @@ CI.
 
 Open (each miss of sign-off or of an own check stands in `signoff/pending`):
 - The 14-cycle limit from spawn to dispatch is missed in two cases, which
-  the testbench measures without checking (bench-4). Spawns in consecutive
-  cycles into the idle lanes of one arm, while the other arm's lanes read
-  ahead, wait for that arm's frame bus, which carries one frame every two
-  cycles (bursts of four within 19 cycles, of two within 15). Behind a
-  stalled network with 62 or 63 spawns waiting, a spawn can go to an idle
-  lane that holds no reservation while another idle lane holds one, and it
-  waits for the network (310 and 311 cycles; none over 14 with 57 waiting).
-  With all 64 spawn-out slots occupied every task waits by design.
+  the testbench measures without checking. Spawns in consecutive cycles
+  into the idle lanes of one arm, while the other arm's lanes read ahead,
+  wait for that arm's frame bus, which carries one frame every two cycles
+  (bursts of four within 19 cycles, of two within 15; bench-4). A spawn
+  while no idle enabled lane holds a reservation and none can be granted
+  (reservations granted plus occupied spawn-out slots is 64) waits until a
+  task ends without a spawn or the network takes a spawn: 209 cycles with
+  seven busy lanes holding 56 reservations and 8 spawns waiting, 9 after
+  the busy tasks were let end (bench-5). With all 64 spawn-out slots
+  occupied every task waits by design.
 - The top's sign-off on run w is SIGNOFF FAIL on the macros check and open
   on seven more, with 21 checks passed (top-route-10, top-signoff-7). Its
   detailed route leaves 53 violations after two passes of 10 and 12
