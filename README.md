@@ -9,19 +9,21 @@ home cluster and sent back to the router. The block is hardened in ASAP7 at
 partition `csu_lane` and 13 SRAM macros.
 
 The design is not signed off. The lane is signed off (SIGNOFF PASS,
-lane-signoff-9). The top of record is run w on the final outline
-(top-route-10, the flow of commit 9621841, RTL of commit b8a1bac), routed
-with 53 violations left after two detailed route passes, and its
-sign-off is SIGNOFF FAIL (top-signoff-7): routing, DRC and LVS at those
-violations, static IR, slew, clocks, one hold path of 3.7 ps, and the
-lane's LEF against the one the top's floorplan read (the failed check).
+lane-signoff-10). The top of record is run x (top-route-11, RTL of commit
+fa74110, the flow of commit 9621841), built by make from synthesis on the
+routed lane's views. Its detailed route leaves 213 violations after two
+passes, 209 of them in one patch of the frame allocator's logic, and its
+sign-off is SIGNOFF FAIL (top-signoff-8) on a stale open row of the macros
+check alone, which passes with that row removed; open are routing, DRC and
+LVS in that patch, hold at the lanes' `core_dsp_ready` inputs at FF
+(-33.9 ps), static IR, slew and clock slew.
 
-![Run w on the final outline at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-10)](runs/top-grt-w.png)
+![Run x at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-11)](runs/top-grt-x.png)
 
 ## Targets and results
 
 One current figure per target. Runs are recorded in `runs/`, with the run
-table in `runs/runs.rst`. The RTL is that of commit b8a1bac unless a row
+table in `runs/runs.rst`. The RTL is that of commit fa74110 unless a row
 says otherwise.
 
 | Target | Required | Measured | Run, commit |
@@ -31,22 +33,22 @@ says otherwise.
 | spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead (bench-4), and 209 while no idle lane holds a spawn reservation and none can be granted (seven busy lanes holding 56, 8 spawns waiting) | bench-5 |
 | release to receive credit, block full | at most 6 cycles | 6 | bench-5 |
 | March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-5 |
-| BIST on the routed netlists | passes, and reports a stuck bit | passes on run w's top with the rebuilt lane in 28,776 cycles from 3 starts; a stuck bit in one spawn-in macro is reported for that macro alone | top-route-10 (run w) |
-| line and branch coverage | 90% each | 99.8% and 99.7% | bench-4 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-4 (CI run on 31dccf0) |
+| BIST on the routed netlists | passes, and reports a stuck bit | passes on run x's top with the lane in 28,776 cycles from 3 starts; a stuck bit in one spawn-in macro is reported for that macro alone | top-route-11 (run x) |
+| line and branch coverage | 90% each | 99.8% and 99.7% | bench-5 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-5 |
 | lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c), rebuilt in top-route-10 |
-| top cells of its own | at most 30,000 | 26,910 synthesized | top-route-10 (run w) |
+| top cells of its own | at most 30,000 | 26,840 synthesized | top-route-11 (run x) |
 | lane outline | at most 6,450 um2, 58% (57 to 59%) | 6,400.2 um2, 58.5% routed | lane-route-2 |
 | top bounding box, notch | at most 101,000 um2, the middle third of the north edge | 99,165 um2, exactly the middle third | top-route-7, top-route-8 |
-| lane setup and hold, routed | 0 or more | +13.4 ps and +1.83 ps | lane-route-2 (lane c), rebuilt in top-route-10 |
-| top setup and hold after the tree | 0 or more | -37.51 ps (the control registers' crossing into the ring node) and -13.88 ps (the lanes' core inputs) | top-route-10 (run w) |
-| top setup and hold at global route | 0 or more | +1.11 ps and +2.55 ps | top-route-10 (run w) |
-| top global route overflow | none | 0 | top-route-10 (run w) |
-| top detailed route violations | none | 53 after two passes of 10 and 12 iterations (315 after the first) | top-route-10 (run w) |
-| top setup and hold, extracted | 0 or more | setup met in every mode and corner; hold -3.7 ps at FF on one endpoint (the ring request synchronizer's scan input) | top-signoff-7 |
-| static IR drop at 1.25 times the peak | 0.75% lane, 2.25% top, 3% in all | lane 0.202% and 0.229%, top 2.077% and 2.443%, sums 2.279% and 2.672% (VDD, VSS; estimates; the top's VSS over) | top-route-10 (run w, own check) |
-| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-signoff-9 |
-| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: the lane's LEF (macros); open: routing, DRC, LVS, IR, slack, clocks, slew; 21 checks passed | top-signoff-7 (run w) |
+| lane setup and hold, routed | 0 or more | +13.4 ps and +1.83 ps | lane-route-2 (lane c), rebuilt in top-route-10, lane-signoff-10 |
+| top setup and hold after the tree | 0 or more | -3.99 ps (`u_lane7/scan_in[0]`) and -18.12 ps (lane 3's `core_dsp_ready`) | top-route-11 (run x) |
+| top setup and hold at global route | 0 or more | +0.54 ps at the end of the stage, +10.00 ps after its hold repair | top-route-11 (run x) |
+| top global route overflow | none | 0 | top-route-11 (run x) |
+| top detailed route violations | none | 213 after two passes of 10 and 12 iterations (594 after the first), 209 in one patch of the frame allocator's logic | top-route-11 (run x) |
+| top setup and hold, extracted | 0 or more | setup met in every mode and corner (+12.4 ps); hold -33.9 ps at FF on 207 endpoints, the lanes' `core_dsp_ready` inputs worst | top-signoff-8 |
+| static IR drop at 1.25 times the peak | 0.75% lane, 2.25% top, 3% in all | lane 0.202% and 0.229%, top 2.079% and 2.222%, sums 2.281% and 2.451% (VDD, VSS; estimates) | top-route-11 (run x, own check) |
+| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-signoff-10 |
+| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: a stale open row of the macros check (the check passes without it); open: routing, DRC, LVS, IR, slack, clocks, slew; 21 checks passed | top-signoff-8 (run x) |
 
 ## What is closed and what is open
 
@@ -76,46 +78,49 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   seven busy lanes holding 56 reservations and 8 spawns waiting, 9 after
   the busy tasks were let end (bench-5). With all 64 spawn-out slots
   occupied every task waits by design.
-- The top's sign-off on run w is SIGNOFF FAIL on the macros check and open
-  on seven more, with 21 checks passed (top-route-10, top-signoff-7). Its
-  detailed route leaves 53 violations after two passes of 10 and 12
-  iterations (22 in the east strip beside the frame banks, 14 below the
-  banks, 13 at the east lanes' inner edges), which routing, DRC (3 rules, 7
-  markers) and LVS (76 shorts, many among lane 0's core port nets, not
-  traced) read. Static IR reads above the top's 1.8%, worst at
-  the spawn memories' clock buffers on the south edge. One hold path misses
-  by 3.7 ps at FF, from `access_data[27]` to the scan input of the ring
-  request synchronizer's first stage, which the threshold-swap ECO stage
-  cannot mend. 104 pins are over the slew limit at SS, worst lane 6's
-  `scan_in[0]` (443 ps); 11 register clock pins are over 60 ps of slew at TT
-  (worst 100 ps behind the BIST compare gates), and 3 of 528 port registers
-  lie outside the port skew (66.4 ps against 55.6 ps, `u_tx_port.tx_link`).
-- Sign-off's macros check fails on run w because its floorplan read the
-  lane's tree-stage abstract, whose obstructions on the implant layers and
-  on M2 to M6 differ from the routed lane's (11 differences), since the top
-  was placed while the lane routed; `make` builds the top from the routed
-  lane's views, so a rebuild does not carry this.
+- The top's sign-off on run x is SIGNOFF FAIL and open on seven checks,
+  with 21 passed (top-route-11, top-signoff-8). The failed check is macros,
+  whose open row in `signoff/pending` named the tree-stage abstract that run
+  w's floorplan had read; run x's floorplan read the routed lane's, nothing
+  failed under the row, and a macros-only sign-off run with the row removed
+  passes. The detailed route leaves 213 violations after two passes of 10
+  and 12 iterations, 209 of them in one patch of 6 by 9 um east of the
+  spawn-out buffer column, where about 350 cells of the frame allocator's
+  bank free maps stand; routing (213 items), DRC (3 rules, 10 markers) and
+  LVS (26 shorts) read them there. Why the placer packed the allocator's
+  logic into that patch was not looked into.
+- Hold misses by 33.9 ps at FF on 207 endpoints, worst at the lanes'
+  `core_dsp_ready` inputs, ports that reach the lane pins without a buffer.
+  The global route stage's lane windows delayed every lane's clock by about
+  56 ps from the flow's own port margins (inputs +66.7 ps, outputs -21.1
+  ps), and the flow's ECO stage then read -4.32 ps at those pins; why the
+  flow's margins differ from sign-off's was not traced. Setup is met in
+  every mode and corner. Flat timing also misses at the top's ports
+  (setup -22.1 ps at SS, hold -16.4 ps at FF).
+- Static IR reads 2.074% (VDD) and 2.153% (VSS) against the top's 1.8%,
+  worst at the spawn memories' clock buffers on the south edge. 117 pins are
+  over the slew limit at SS, worst lane 6's `scan_in[1]` (673.5 ps); 6
+  register clock pins are over 60 ps of slew at TT (worst 85.6 ps in the
+  frame store's read registers). Port skew now passes (43.1 ps against
+  55.6 ps).
 - The port registers' clock balance at global route is off: after it had
   moved clock pins, the setup repair stopped with EST-0104 (inconsistent
-  parasitics state) in run w, and the cause is not found.
-- The frame store's write gate stays 58 ps after the registers' mean at the
-  tree, so the spawn-in head to write register paths still take hold
-  buffers, now HB4xp67 cells (628 hold buffers in the bank 0 gap against
-  1,013 with BUFx2 on the same tree).
-- The IR maps in `runs/` are run w's (ir-maps-2, in top-route-10): the top's
-  VSS drop is worst in the frame bank 0 gap and at the spawn-in memories'
-  clock buffers, which hold every point over 1.9%.
-- `make signoff` has not been run end to end. Run w's stages ran from the
-  sources on an empty build in this order, partly by hand (top-route-10):
-  the lane to its views in 78 minutes, and the top from synthesis to its
-  GDS in about 3 hours 40 minutes, with trials beside it.
+  parasitics state) in run w, and the cause is not found; run x ran without
+  it.
+- At run w's tree the frame store's write gate stood 58 ps after the
+  registers' mean, so the spawn-in head to write register paths took hold
+  buffers (HB4xp67 cells, 628 in the bank 0 gap); run x's tree was not
+  measured for it (1,443 hold buffers in all after its repair).
+- The IR maps in `runs/` are run w's (ir-maps-2, in top-route-10) and were
+  not drawn again for run x; run x's own IR check passes (top 2.079% and
+  2.222% against 2.25%).
+- `make signoff` has not been run as one command. Run x's top ran from
+  synthesis to GDS as one make command in 3 hours 5 minutes, on the lane of
+  run w, and the two sign-offs and the own checks ran after it one by one.
 - Mutants: one control-logic survivor is argued equivalent without a proof
   and one (the BIST in-flight flag's last compare) is not caught, since the
-  specification's BIST length range contains it (mutants-2, bench-4).
-- IR figures rest on estimated macro power. With the top's M5 straps at 5.4
-  um, the project's own check at 1.25 times the peak reads the top's VSS at
-  2.443% against its 2.25% share (VDD 2.077%, sums 2.279% and 2.672% against
-  3%, run w).
+  specification's BIST length range contains it (mutants-2, bench-5).
+- IR figures rest on estimated macro power.
 
 ## Building and testing
 
