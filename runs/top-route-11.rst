@@ -136,7 +136,15 @@ there, and ``make -k ir-drop level-figures`` ran the rest: the IR check at
 sums 2.281% and 2.451%, VDD and VSS). ``make bist-netlist
 bist-netlist-stuck`` passes: March C+ on all 13 macros in 28,776 cycles
 from three starts, and with a bit stuck in u_spawn_in_ram2 BIST reports that
-macro alone. HANDOFF_RESULT
+macro alone. ``make handoff`` fails on run x after 20 minutes: its SDC check
+reads the func mode's FF sum of negative hold slack from the written SDC at
+-1,140.548 ps against -1,140.559 ps from the original constraints. The
+check allows one unit in the last printed place of a figure (0.001 ps), and
+a sum over 207 failing endpoints, each written to 0.001 ps, can drift by
+more; in run w the sums were 0. The views before that step were written, the
+later ones were not. The check was not changed.
+
+.. image:: top-route-x.png
 
 Not run
 -------

@@ -63,8 +63,7 @@ with coverage and mutants over their bars; constraints for the four modes at bot
 outline through routing, its hold ECO stage, GDS, views and sign-off; the
 top's outline with the notch exactly the middle third of the north edge;
 BIST on the routed netlists with a stuck-bit case; IR maps at 1.25 times the
-peak; the own checks, each seen to fail on a bad input; the hand-off target;
-CI.
+peak; the own checks, each seen to fail on a bad input; CI.
 
 Open (each miss of sign-off or of an own check stands in `signoff/pending`):
 - The 14-cycle limit from spawn to dispatch is missed in two cases, which
@@ -103,6 +102,11 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   register clock pins are over 60 ps of slew at TT (worst 85.6 ps in the
   frame store's read registers). Port skew now passes (43.1 ps against
   55.6 ps).
+- `make handoff` fails on run x (it passed on run w): its SDC check reads
+  the func mode's FF sum of negative hold slack at -1,140.548 ps from the
+  written SDC against -1,140.559 ps from the original constraints, beyond
+  its one-unit tolerance, since the sum runs over 207 failing endpoints each
+  written to 0.001 ps (top-route-11).
 - The port registers' clock balance at global route is off: after it had
   moved clock pins, the setup repair stopped with EST-0104 (inconsistent
   parasitics state) in run w, and the cause is not found; run x ran without
