@@ -245,7 +245,7 @@ spawn reservation and none can be granted. The two misses are:
   one arm holding queued tasks and reading frames and those of the other arm
   holding none, bursts of four tasks in consecutive cycles were offered
   within 19 cycles (14, 19, 18 and 17 cycles at worst for the first to the
-  fourth task) and bursts of two within 15 (bench-4).
+  fourth task) and bursts of two within 15 (bench-5).
 * No idle lane holds a reservation. A lane holds none after it has returned
   its reservations while disabled and empty, or after its spawns have
   consumed them, and it gets one only while reservations granted plus

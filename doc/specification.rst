@@ -212,7 +212,7 @@ The limit is missed in two cases. When only one arm has idle lanes, spawns
 in consecutive cycles all go to that arm, and the later ones wait for its
 frame bus, which carries one frame every two cycles. Bursts of four spawns
 into one arm's idle lanes while the other arm's lanes read ahead were
-offered within 19 cycles, and bursts of two within 15 (bench-4). The second
+offered within 19 cycles, and bursts of two within 15 (bench-5). The second
 case is an idle lane that holds no reservation and can get none: every idle
 enabled lane holds none, and reservations granted plus occupied spawn-out
 slots is 64 (see `Spawn reservations`_), with the reservations held by busy

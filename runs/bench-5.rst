@@ -64,7 +64,7 @@ for the stalled network                                  after the running tasks
                                                          were let end
 ======================================================== ==========================
 
-The one-arm bursts are unchanged from bench-4 (19 and 15 cycles). No task
+The one-arm bursts are as in bench-4: bursts of four within 19 cycles (14, 19, 18 and 17 by place) and of two within 15. No task
 was lost in any run.
 
 Other figures: 1000 spawns accepted and 999 tasks dispatched per 1000

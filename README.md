@@ -30,7 +30,7 @@ says otherwise.
 |---|---|---|---|
 | spawns accepted per 1000 cycles | at least 900 | 1000 | bench-5 |
 | tasks dispatched per 1000 cycles | at least 900 | 999 | bench-5 |
-| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead (bench-4), and 209 while no idle lane holds a spawn reservation and none can be granted (seven busy lanes holding 56, 8 spawns waiting) | bench-5 |
+| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead, and 209 while no idle lane holds a spawn reservation and none can be granted (seven busy lanes holding 56, 8 spawns waiting) | bench-5 |
 | release to receive credit, block full | at most 6 cycles | 6 | bench-5 |
 | March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-5 |
 | BIST on the routed netlists | passes, and reports a stuck bit | passes on run x's top with the lane in 28,776 cycles from 3 starts; a stuck bit in one spawn-in macro is reported for that macro alone | top-route-11 (run x) |
@@ -70,7 +70,7 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   the testbench measures without checking. Spawns in consecutive cycles
   into the idle lanes of one arm, while the other arm's lanes read ahead,
   wait for that arm's frame bus, which carries one frame every two cycles
-  (bursts of four within 19 cycles, of two within 15; bench-4). A spawn
+  (bursts of four within 19 cycles, of two within 15). A spawn
   while no idle enabled lane holds a reservation and none can be granted
   (reservations granted plus occupied spawn-out slots is 64) waits until a
   task ends without a spawn or the network takes a spawn: 209 cycles with
