@@ -303,6 +303,8 @@ class Model:
         granted_q = self.granted
         spawn_out_q = self.spawn_out_count
         held_q = list(self.held)
+        # a reservation whose lane has requested its spawn is bound to it, and free otherwise
+        free_q = [self.held[k] - self.spawn_pending[k] for k in range(LANES)]
         tasks_held_q = list(self.tasks_held)
         desc_credits_q = list(self.desc_credits)
 
@@ -314,7 +316,7 @@ class Model:
         write_bank = write[0][0] if write else None
         self.decide_reads(now, write_bank)
         allocated = self.decide_allocation(now, central_q, write_bank)
-        self.decide_distribution(now, tasks_held_q, desc_credits_q, held_q)
+        self.decide_distribution(now, tasks_held_q, desc_credits_q, free_q)
         for lane in self.lanes:
             self.decide_lane(now, lane)
         self.decide_router(now)
@@ -509,7 +511,7 @@ class Model:
             return False
         return True
 
-    def decide_distribution(self, now, tasks_held_q, desc_credits_q, held_q):
+    def decide_distribution(self, now, tasks_held_q, desc_credits_q, free_q):
         task = self.central.head
         bypass = task is None and len(self.central) == 0 and self.descriptor_push is not None
         if bypass:
@@ -521,8 +523,8 @@ class Model:
             k = (self.distribution_pointer + offset) % LANES
             if not self.lane_enable[k] or desc_credits_q[k] == 0:
                 continue
-            # fewest tasks held, then a lane that holds a reservation, then round robin
-            key = (tasks_held_q[k], held_q[k] == 0)
+            # fewest tasks held, then a lane that holds a free reservation, then round robin
+            key = (tasks_held_q[k], free_q[k] == 0)
             if best is None or key < best_key:
                 best = k
                 best_key = key

@@ -9,6 +9,7 @@ module csu_alloc_reserve
   input  logic [7:0] lane_holding,
 
   input  logic [7:0] rsv_return,
+  input  logic [7:0] spawn_request,
   input  logic       spawn_written,
   input  logic [2:0] spawn_lane,
   input  logic       spawn_sent,
@@ -20,6 +21,7 @@ module csu_alloc_reserve
 );
 
   logic [7:0][3:0] held;
+  logic [7:0][3:0] free;
   logic [6:0]      committed;
   logic [7:0]      last;
 
@@ -43,10 +45,12 @@ module csu_alloc_reserve
     end
   end
 
-  // lanes that still hold a reservation after this cycle's returns and consumed spawns, for the lane choice
+  // a reservation is bound to its spawn from the spawn request until the spawn-out write; free counts the others
+  // lanes that still hold a reservation not bound to a spawn after this cycle's returns and spawn requests, for the
+  // lane choice
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      rsv_left[k] = held[k] > 4'(rsv_return[k]) + 4'(consumed[k]);
+      rsv_left[k] = free[k] > 4'(rsv_return[k]) + 4'(spawn_request[k]);
     end
   end
 
@@ -92,6 +96,7 @@ module csu_alloc_reserve
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held <= '0;
+      free <= '0;
       rsv_granted <= '0;
       committed <= '0;
       rsv_grant <= '0;
@@ -99,6 +104,7 @@ module csu_alloc_reserve
     end else begin
       for (int k = 0; k < LANES; k++) begin
         held[k] <= held[k] + 4'(grant[k]) - 4'(rsv_return[k]) - 4'(consumed[k]);
+        free[k] <= free[k] + 4'(grant[k]) - 4'(rsv_return[k]) - 4'(spawn_request[k]);
       end
       rsv_granted <= rsv_granted + 7'(|grant) - 7'(returns) - 7'(spawn_written);
       committed <= committed + 7'(|grant) - 7'(returns) - 7'(spawn_sent);
@@ -113,6 +119,10 @@ module csu_alloc_reserve
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (8'(rsv_granted) + 8'(spawn_out_count) <= 8'd64);
+      for (int k = 0; k < LANES; k++) begin
+        assert (free[k] <= held[k]);
+        assert (!consumed[k] | (free[k] < held[k]));
+      end
     end
   end
 

@@ -74,8 +74,9 @@ module csu_distrib
     end
   end
 
-  // fewest tasks held, then a lane that holds a reservation before one that holds none, then ties as above
-  // an idle lane without a reservation gets none while reservations granted + occupied spawn-out slots is 64
+  // fewest tasks held, then a lane that holds a reservation not bound to a spawn before one that holds none, then
+  // ties as above; an idle lane without one gets none while reservations granted is at RESERVE_SIZE or reservations
+  // granted + occupied spawn-out slots is 64
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin

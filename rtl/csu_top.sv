@@ -442,6 +442,7 @@ module csu_top (
     .lane_enable     (lane_enable),
     .lane_holding    (lane_holding),
     .rsv_return      (rsv_return),
+    .spawn_request   (spn_req),
     .spawn_written   (spawn_valid),
     .spawn_lane      (spawn_lane),
     .spawn_sent      (spawn_sent),

@@ -1562,6 +1562,114 @@ module csu_tb;
     u_router.tx_stall = 1'b0;
   endtask
 
+  // a lane whose only task has just ended with a spawn: that spawn is bound to the lane's last reservation until it
+  // is written into the spawn-out buffer, so the lane holds no free one, and reservations granted + occupied
+  // spawn-out slots is 64 so it gets none; the other enabled lanes are idle and hold seven free reservations each
+  // single tasks, or pairs in consecutive cycles, that arrive 0 to 8 cycles after the end is sampled must go to those
+  // lanes within 14 cycles
+  task automatic bound_spawn(bit [7:0] enable, int lane, int offset, int tasks, inout longint worst);
+    bit [31:0] value;
+    longint start;
+    longint previous;
+    bit [7:0] others;
+    bit one_arm;
+    int count;
+    int granted;
+    others = enable & ~(8'd1 << lane);
+    count = $countones(others);
+    drain("order_stall");
+    u_cores.duration_min = 1;
+    u_cores.duration_max = 1;
+    u_cores.spawn_rate = 100;
+
+    // with the lane disabled, one task left untaken on each other enabled lane's dispatch port
+    reg_write(LANE_ENABLE, 32'(others));
+    cycles(40);
+    for (int k = 0; k < 8; k++) if (others[k]) u_cores.ready_mode[k] = 0;
+    u_router.rx_budget = count;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while ((u_router.rx_budget != 0 || u_scoreboard.running_total() != 0) && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+    cycles(40);
+    for (int k = 0; k < 8; k++) begin
+      if (others[k] && !dsp_valid[k]) begin
+        fail($sformatf("bound spawn: lane %0d has no task on its dispatch port", k));
+        return;
+      end
+    end
+
+    // single tasks that end with a spawn go to the lane, while the network takes none, until it holds one
+    // reservation and the other lanes eight each
+    reg_write(LANE_ENABLE, 32'(enable));
+    cycles(40);
+    u_router.tx_stall = 1'b1;
+    granted = -1;
+    for (int probe = 0; probe < 120 && granted != 8 * count + 1; probe++) begin
+      previous = u_scoreboard.last_end_cycle[lane];
+      u_router.rx_budget = 1;
+      start = u_scoreboard.cycle;
+      while (u_scoreboard.last_end_cycle[lane] == previous && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+      cycles(20);
+      reg_read(OCCUPANCY, value);
+      granted = int'(value[22:16]);
+    end
+    u_router.rx_rate = 0;
+    if (granted != 8 * count + 1) begin
+      fail($sformatf("bound spawn: %0d reservations granted, expected %0d", granted, 8 * count + 1));
+      return;
+    end
+
+    // the other lanes' tasks are taken and end with spawns
+    for (int k = 0; k < 8; k++) u_cores.ready_mode[k] = 1;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.running_total() != 0 && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+    cycles(30);
+    reg_read(OCCUPANCY, value);
+    granted = int'(value[22:16]);
+    if (granted != 7 * count + 1 || granted + u_scoreboard.expect_flit.num() != 64 || u_scoreboard.running_total() != 0) begin
+      fail($sformatf("bound spawn: %0d reservations granted, %0d spawns waiting and %0d tasks running, expected %0d, %0d and 0",
+                     granted, u_scoreboard.expect_flit.num(), u_scoreboard.running_total(), 7 * count + 1, 63 - 7 * count));
+      return;
+    end
+
+    // two tasks, one of which goes to the lane and ends with a spawn, then one or two more after the offset
+    previous = u_scoreboard.last_end_cycle[lane];
+    watch_start(2);
+    u_router.rx_budget = 2;
+    u_router.rx_rate = 100;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.watch_offered != 2 && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+    while (u_scoreboard.last_end_cycle[lane] == previous && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+    if (u_scoreboard.watch_offered != 2 || u_scoreboard.watch_worst > 14 || (u_scoreboard.watch_lanes & (8'd1 << lane)) == 0) begin
+      fail($sformatf("bound spawn: first pair offered %0d of 2 on lanes %02x after %0d cycles, expected lane %0d among them within 14",
+                     u_scoreboard.watch_offered, u_scoreboard.watch_lanes, u_scoreboard.watch_worst, lane));
+      u_router.tx_stall = 1'b0;
+      return;
+    end
+    if (u_scoreboard.watch_worst > worst) worst = u_scoreboard.watch_worst;
+    cycles(offset);
+    watch_start(tasks);
+    u_router.rx_budget = tasks;
+    start = u_scoreboard.cycle;
+    while (u_scoreboard.watch_offered != tasks && u_scoreboard.cycle < start + 300) @(negedge core_clk);
+    u_router.rx_rate = 0;
+    // two tasks in consecutive cycles that both go to one arm are a burst into one arm, whose second task the
+    // interface allows to wait for the arm's frame bus; bursts of two were measured within 15 cycles
+    one_arm = tasks == 2 && ((u_scoreboard.watch_lanes & 8'h0F) == 0 || (u_scoreboard.watch_lanes & 8'hF0) == 0);
+    if (tasks == 1)
+      $display("  lanes %02x, lane %0d's spawn bound, a task %0d cycles after its end offered on lanes %02x after %0d cycles",
+               enable, lane, offset, u_scoreboard.watch_lanes, u_scoreboard.watch_cycles[0]);
+    else
+      $display("  lanes %02x, lane %0d's spawn bound, two tasks %0d cycles after its end offered on lanes %02x after %0d and %0d cycles",
+               enable, lane, offset, u_scoreboard.watch_lanes, u_scoreboard.watch_cycles[0], u_scoreboard.watch_cycles[1]);
+    if (u_scoreboard.watch_offered != tasks || u_scoreboard.watch_cycles[0] > 14 || tasks == 2 && u_scoreboard.watch_cycles[1] > (one_arm ? 15 : 14))
+      fail($sformatf("bound spawn: lanes %02x enabled, lane %0d's last task ended with a spawn, %0d tasks %0d cycles later offered %0d on lanes %02x after %0d and %0d cycles",
+                     enable, lane, tasks, offset, u_scoreboard.watch_offered, u_scoreboard.watch_lanes, u_scoreboard.watch_cycles[0], u_scoreboard.watch_cycles[1]));
+    if (u_scoreboard.watch_cycles[0] > worst) worst = u_scoreboard.watch_cycles[0];
+    if (tasks == 2 && !one_arm && u_scoreboard.watch_cycles[1] > worst) worst = u_scoreboard.watch_cycles[1];
+    u_router.tx_stall = 1'b0;
+  endtask
+
   task automatic test_order_stall();
     int count;
     longint dispatched_start;
@@ -1658,6 +1766,12 @@ module csu_tb;
     latency = -1;
     enable_sweep(latency);
     $display("lane enabled again with room: tasks offered within %0d cycles", latency);
+    latency = -1;
+    for (int tasks = 2; tasks >= 1; tasks--) begin
+      for (int offset = 0; offset <= 8; offset++) bound_spawn(8'hF4, 2, offset, tasks, latency);
+      for (int offset = 0; offset <= 8; offset++) bound_spawn(8'h1F, 4, offset, tasks, latency);
+    end
+    $display("lane whose last task ended with a spawn: single tasks and the first of pairs offered within %0d cycles", latency);
     starved_busy(latency);
     $display("FIGURE starved_lane_cycles %0d", latency);
     drain("order_stall");
