@@ -452,3 +452,22 @@ Later findings
        waiting), bench-5
      - closed for the case; the remaining miss is measured and printed
        (``starved_lane_cycles``)
+   * - Lane whose last spawn is bound to its last reservation (high)
+     - Lanes 2 and 4 to 7 enabled with ``RESERVE_SIZE`` at 64, reservations
+       granted plus occupied spawn-out slots at 64, lane 2 holding one
+       reservation and lanes 4 to 7 seven each. Lane 2's last task ends with
+       a spawn. The allocator counted that reservation for the lane choice
+       until the spawn was written into the spawn-out buffer, about five
+       cycles after the release, so lane 2 ranked as an idle lane with a
+       reservation, and a task sent there in those cycles waited for the
+       network beside idle lanes 4 and 5. The stated condition of the
+       remaining miss also left out the ``RESERVE_SIZE`` limit on grants.
+     - The top counts per lane the reservations not bound to a spawn, lowered
+       by the spawn request, and the lane choice reads that count
+       (specification, sections Spawn reservations and Lane choice). The
+       miss's condition names both limits (interface, Lane choice).
+     - order_stall (bound_spawn: lanes 2 and 4 with their spawn bound, pairs
+       and single tasks 0 to 8 cycles after the end; fails on the RTL before
+       with a task not offered in 300 cycles), bench-6
+     - closed for the case; a pair into the one arm whose idle lanes hold
+       free reservations takes 15 cycles, the listed one-arm burst miss

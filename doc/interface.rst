@@ -230,14 +230,16 @@ is free.
 Lane choice. Each descriptor goes to an enabled lane that has room in its
 local queue. Among those, it goes to the lane with the fewest tasks held (in
 its local queue, staging, dispatch stage or running at the core), then to a
-lane that holds a spawn reservation before one that holds none, and ties go
-round robin. A descriptor sent in one cycle already counts for the choice of
+lane that holds a free spawn reservation before one that holds none, and ties
+go round robin. A reservation is bound to its spawn from the task's end with
+a spawn until the spawn is written into the spawn-out buffer, and is free
+otherwise. A descriptor sent in one cycle already counts for the choice of
 the next. A task that arrives with a free frame and an idle enabled lane (one
 that holds no task) is offered on the dispatch port of an idle lane within 14
 cycles (if ``rx_valid`` is sampled at edge e, ``core<k>_dsp_valid`` is high
 at edge e + 14 at the latest), except when tasks arrive in consecutive
 cycles for the idle lanes of one arm, and while no idle enabled lane holds a
-spawn reservation and none can be granted. The two misses are:
+free spawn reservation and none can be granted. The two misses are:
 
 * Tasks in consecutive cycles for the idle lanes of one arm. An arm's frame
   bus carries one frame every two cycles, so the later tasks of such a burst
@@ -245,19 +247,29 @@ spawn reservation and none can be granted. The two misses are:
   one arm holding queued tasks and reading frames and those of the other arm
   holding none, bursts of four tasks in consecutive cycles were offered
   within 19 cycles (14, 19, 18 and 17 cycles at worst for the first to the
-  fourth task) and bursts of two within 15 (bench-5).
-* No idle lane holds a reservation. A lane holds none after it has returned
-  its reservations while disabled and empty, or after its spawns have
-  consumed them, and it gets one only while reservations granted plus
-  occupied spawn-out slots is below 64 (see ``RESERVE_SIZE``). When every
-  idle enabled lane holds none and that sum is 64, the reservations are held
-  by busy lanes or the slots by spawns waiting for the network, and a task
-  sent to an idle lane is offered only after a task ends without a spawn or
-  the network takes a spawn. With ``RESERVE_SIZE`` at 64, seven lanes each
+  fourth task) and bursts of two within 15 (bench-6). The same holds where
+  the other arm's only idle lane holds no free reservation: with lanes 2 and
+  4 to 7 enabled and idle, lane 2's last task just ended with a spawn and
+  none can be granted, two tasks in consecutive cycles both went to lanes 4
+  to 7 and were offered after 14 and 15 cycles, and a single task after 14
+  (bench-6).
+* No idle lane holds a free reservation. A lane holds none after it has
+  returned its reservations while disabled and empty, after its spawns have
+  consumed them, or while its spawns are bound to them, and it gets one only
+  while reservations granted is below ``RESERVE_SIZE`` and reservations
+  granted plus occupied spawn-out slots is below 64 (see ``RESERVE_SIZE``).
+  When every idle enabled lane holds none, and reservations granted is at
+  ``RESERVE_SIZE`` or that sum is 64, the reservations are held by busy
+  lanes or bound to spawns, or the slots by spawns waiting for the network.
+  A task sent to an idle lane is then offered only after a task ends
+  without a spawn or a lane returns an unused reservation, after a spawn is
+  written into the spawn-out buffer where the ``RESERVE_SIZE`` limit holds,
+  or after the network takes a spawn where the 64 limit holds. With ``RESERVE_SIZE`` at 64, seven lanes each
   running a task and holding 56 reservations between them, 8 spawns waiting
   for a stalled network and the eighth lane enabled again without
-  reservations, a task was offered 209 cycles after it arrived, 9 cycles
-  after the running tasks were let end (bench-5). With all 64 slots occupied
+  reservations, a task was offered 211 cycles after it arrived, 11 cycles
+  after the running tasks were let end (bench-6). The testbench does not
+  measure the case at the ``RESERVE_SIZE`` limit. With all 64 slots occupied
   no reservation exists, and the spawn reservation holds every task back by
   design. No task is lost.
 

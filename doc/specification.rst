@@ -205,28 +205,34 @@ idle lanes, a burst of spawns alternates between the arms (see
 `Lane choice`_), so two spawns on one arm are at least two cycles apart,
 which is the rate of its frame bus. A spawn therefore takes 14 cycles in
 every phase of a busy lane's reads, also in bursts of two to four and with
-gaps between the spawns, as long as each arm has an idle lane for every
-second spawn.
+gaps between the spawns, as long as each arm has an idle lane with a free
+reservation for every second spawn.
 
-The limit is missed in two cases. When only one arm has idle lanes, spawns
-in consecutive cycles all go to that arm, and the later ones wait for its
-frame bus, which carries one frame every two cycles. Bursts of four spawns
-into one arm's idle lanes while the other arm's lanes read ahead were
-offered within 19 cycles, and bursts of two within 15 (bench-5). The second
-case is an idle lane that holds no reservation and can get none: every idle
-enabled lane holds none, and reservations granted plus occupied spawn-out
-slots is 64 (see `Spawn reservations`_), with the reservations held by busy
-lanes or the slots by spawns waiting for the network. A lane comes to hold
-none after it has returned its reservations while disabled and empty, or
-after its spawns have consumed them. The lane choice sends a spawn to an
-idle lane that holds a reservation while one exists (see `Lane choice`_),
-and a spawn sent to an idle lane without one is offered only after a task
-ends without a spawn or the network takes a spawn. With seven lanes each
-running a task and holding 56 reservations, 8 spawns waiting for a stalled
-network and the eighth lane enabled again without reservations, a spawn was
-offered 209 cycles after it arrived, 9 cycles after the running tasks were
-let end (bench-5). With all 64 slots occupied no reservation exists, and
-every task is held back by design.
+The limit is missed in two cases. When only one arm has idle lanes that
+hold a free reservation, spawns in consecutive cycles all go to that arm,
+and the later ones wait for its frame bus, which carries one frame every two
+cycles. Bursts of four spawns into one arm's idle lanes while the other arm's
+lanes read ahead were offered within 19 cycles, and bursts of two within 15
+(bench-6). Where the other arm's only idle lane has just ended its last task
+with a spawn and none can be granted, its reservation is bound to that spawn,
+and two spawns in consecutive cycles went to the first arm in 14 and 15
+cycles, a single spawn in 14 (bench-6). The second case is an idle lane that
+holds no free reservation and can get none: every idle enabled lane holds
+none, and reservations granted is at ``RESERVE_SIZE`` or reservations granted
+plus occupied spawn-out slots is 64 (see `Spawn reservations`_), with the
+reservations held by busy lanes or bound to spawns, or the slots by spawns
+waiting for the network. A lane comes to hold none after it has returned its
+reservations while disabled and empty, after its spawns have consumed them,
+or while its spawns are bound to them. The lane choice sends a spawn to an
+idle lane that holds a free reservation while one exists (see
+`Lane choice`_), and a spawn sent to an idle lane without one is offered only
+after a reservation comes back or, at the 64 limit, the network takes a
+spawn. With seven lanes each running a task and holding 56 reservations, 8
+spawns waiting for a stalled network and the eighth lane enabled again
+without reservations, a spawn was offered 211 cycles after it arrived, 11
+cycles after the running tasks were let end (bench-6). The testbench does not
+measure the case at the ``RESERVE_SIZE`` limit. With all 64 slots occupied no
+reservation exists, and every task is held back by design.
 
 Release-to-credit latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,13 +422,19 @@ are enabled or still hold a task, to a lane that holds fewer than
 The second condition is what keeps the spawn-out invariant while the network
 is stalled, because spawn-out slots stay occupied after their reservations are
 consumed. The top counts a lane's reservations from the grant until a return
-arrives or the egress grants one of its spawns.
+arrives or one of its spawns is written into the spawn-out buffer. A
+reservation is bound to its spawn from the cycle the lane's spawn request
+reaches the top until that write, and the top keeps a second count per lane
+of the reservations not so bound, which are free for the lane choice (see
+`Lane choice`_).
 
 A lane returns an unused reservation, one a cycle, while its unused and bound
 reservations together exceed its allowance, and returns all unused ones while
 it is disabled and holds no task. Lowering ``RESERVE_SIZE`` from 64 to 8 thus
 brings every lane down to one reservation, and dispatch continues at the lower
-rate. The model gives 209 tasks per 1,000 cycles at 8 against 1,000 at 64.
+rate. The model's dispatch rates at 8 and at 64 are
+``reserve8_dispatch_permille`` and ``reserve64_dispatch_permille`` in the
+table of `Reference model`_.
 Without the return, a lane with no work could keep all the reservations that
 the register allows, and dispatch on the other lanes would stop for good.
 
@@ -533,11 +545,12 @@ the local queue, staging, the dispatch stage and the tasks running at the
 core. The choice is registered in the cycle before the send that uses it, and
 it compares the counts after that cycle's send and releases, so a descriptor
 sent in one cycle counts for the choice of the next. Among lanes with the
-fewest tasks, one that holds a spawn reservation goes before one that holds
-none, so an idle lane that has returned its reservations, or whose spawns
-have consumed them, takes a task only when no idle lane holds one. The top
-reads this from its own count of each lane's reservations after the cycle's
-returns and consumed spawns (see `Spawn reservations`_). Remaining ties go to
+fewest tasks, one that holds a free spawn reservation goes before one that
+holds none, so an idle lane that has returned its reservations, whose spawns
+have consumed them, or whose last spawn is bound to its last reservation,
+takes a task only when no idle lane holds a free one. The top reads this from
+its own count of each lane's free reservations after the cycle's returns and
+spawn requests (see `Spawn reservations`_). Remaining ties go to
 a lane of the arm that did not take the last descriptor, and round robin
 among the lanes of an arm. Tied lanes thus alternate between the two frame
 buses, also when a busy lane is passed over. An idle lane holds no task, so a
@@ -1250,12 +1263,12 @@ Figure                            Value      Case
 ``credits_in_one_cycle``          8          eight ends in one cycle
 ``reserve8_dispatch_permille``    204        ``RESERVE_SIZE`` lowered to 8 under
                                              traffic (4 refused)
-``reserve64_dispatch_permille``   998        raised back to 64
+``reserve64_dispatch_permille``   999        raised back to 64
 ``four_lanes_dispatch_permille``  500        lanes 0 to 3 disabled under traffic
 ``relink_accept_permille``        1000       receive enable cleared and set again
 ``stall_spawn_out_slots``         64         ``tx_credit`` withheld for 3,000
                                              cycles
-``unstall_dispatch_permille``     997        after the stall
+``unstall_dispatch_permille``     998        after the stall
 ================================= ========== =====================================
 
 It also prints the BIST operation counts of the table above, and ends with
@@ -1343,7 +1356,14 @@ order_stall      Priority and age order at each dispatch port, and ``tx_credit``
                  lane enabled again beside seven lanes holding a task each,
                  with the block's room left, and a task 0 to 117 cycles after
                  the write began: a task that goes to that lane is offered
-                 within 14 cycles. Last, the same lane beside seven busy
+                 within 14 cycles. Lane 2 (lanes 2 and 4 to 7 enabled) and
+                 lane 4 (lanes 0 to 4) end their last task with a spawn
+                 while the other enabled lanes are idle with seven
+                 reservations each and none can be granted; a pair of tasks
+                 in consecutive cycles, and a single task, 0 to 8 cycles
+                 after the end: the single task and the pair's first must be
+                 offered within 14 cycles, and the pair's second within 14,
+                 or 15 where both went to one arm. Last, lane 1 beside seven busy
                  lanes holding 56 reservations with 8 spawns waiting, where
                  a task waits until the busy tasks end: measured and printed
                  (``starved_lane_cycles``), not checked.

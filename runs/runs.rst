@@ -112,6 +112,7 @@ top-route-11 x  top            detailed route --        --         --        -- 
 top-route-11 x  top            detailed route --        --         --        --        213        second pass, 12 iterations, 47 min
 top-route-11 x  top            ECO, finish    +0.02     0          -4.32     --        213        386 swaps, 4.9% SLVT
 top-signoff-8   top            sign-off       +12.4     0          -33.9     --        213        SIGNOFF FAIL (stale macros row)
+bench-6         top with lanes RTL bench      --        --         --        --        --         99.8% lines, 18 of 20 control
 =============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
@@ -126,7 +127,7 @@ run k), top-route-6 (runs m, n and jb, the port register balance, the grid study
 mutants-5 (one record, with the CI timing), lane-route-2 (lanes a to c and
 lane-signoff-6 to lane-signoff-8), top-route-7 (runs p and q on the new
 outline), bist-netlist-1, ir-maps-1, top-route-8 (run r and its trials, run
-s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v), bench-4 (with its coverage and mutants), top-route-10 (run w and its trials, with lane-signoff-9, top-signoff-6, top-signoff-7 and ir-maps-2), bench-5 (with its coverage and mutants), top-route-11 (run x, with lane-signoff-10 and top-signoff-8). Wall times in the last column are of the stage named, at the
+s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v), bench-4 (with its coverage and mutants), top-route-10 (run w and its trials, with lane-signoff-9, top-signoff-6, top-signoff-7 and ir-maps-2), bench-5 (with its coverage and mutants), top-route-11 (run x, with lane-signoff-10 and top-signoff-8), bench-6 (with its coverage and mutants). Wall times in the last column are of the stage named, at the
 thread counts of the records. Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are

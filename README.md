@@ -16,26 +16,28 @@ passes, 209 of them in one patch of the frame allocator's logic, and its
 sign-off is SIGNOFF FAIL (top-signoff-8) on a stale open row of the macros
 check alone, which passes with that row removed; open are routing, DRC and
 LVS in that patch, hold at the lanes' `core_dsp_ready` inputs at FF
-(-33.9 ps), static IR, slew and clock slew.
+(-33.9 ps), static IR, slew and clock slew. The RTL has changed since run x
+(commit fa70795, bench-6), and the top's run on it is not yet recorded.
 
 ![Run x at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-11)](runs/top-grt-x.png)
 
 ## Targets and results
 
 One current figure per target. Runs are recorded in `runs/`, with the run
-table in `runs/runs.rst`. The RTL is that of commit fa74110 unless a row
-says otherwise.
+table in `runs/runs.rst`. The RTL is that of commit fa70795 in the bench
+rows, and that of commit fa74110 in the layout rows of run x and the runs
+before it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-5 |
-| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-5 |
-| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into one arm's idle lanes while the other arm's lanes read ahead, and 209 while no idle lane holds a spawn reservation and none can be granted (seven busy lanes holding 56, 8 spawns waiting) | bench-5 |
-| release to receive credit, block full | at most 6 cycles | 6 | bench-5 |
-| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-5 |
+| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-6 |
+| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-6 |
+| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into the idle lanes of one arm (15 for pairs, also where the other arm's idle lane holds only a reservation bound to its spawn), and 211 while no idle lane holds a free spawn reservation and none can be granted (reservations granted at `RESERVE_SIZE`, or granted plus occupied spawn-out slots at 64; measured at 64 with seven busy lanes holding 56 and 8 spawns waiting) | bench-6 |
+| release to receive credit, block full | at most 6 cycles | 6 | bench-6 |
+| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-6 |
 | BIST on the routed netlists | passes, and reports a stuck bit | passes on run x's top with the lane in 28,776 cycles from 3 starts; a stuck bit in one spawn-in macro is reported for that macro alone | top-route-11 (run x) |
-| line and branch coverage | 90% each | 99.8% and 99.7% | bench-5 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-5 |
+| line and branch coverage | 90% each | 99.8% and 99.7% | bench-6 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-6 |
 | lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c), rebuilt in top-route-10 |
 | top cells of its own | at most 30,000 | 26,840 synthesized | top-route-11 (run x) |
 | lane outline | at most 6,450 um2, 58% (57 to 59%) | 6,400.2 um2, 58.5% routed | lane-route-2 |
@@ -57,8 +59,9 @@ of every unit at full size, frozen at commit b2cf4ad and changed three times sin
 (the frame store's `bank_busy` register, commit 9b49d2d, exactly equivalent to
 the registers it copies and checked by an assertion; the frame store's
 lone-task flag and the lane choice's count of its own send, commit b8a1bac,
-bench-4; the lane choice's reservation rank, commit fa74110, bench-5; each
-with a test that fails on the RTL before it); the testbench
+bench-4; the lane choice's reservation rank, commit fa74110, bench-5; the
+lane choice's count of reservations not bound to a spawn, commit fa70795,
+bench-6; each with a test that fails on the RTL before it); the testbench
 with coverage and mutants over their bars; constraints for the four modes at both levels; the lane at 58% of its
 outline through routing, its hold ECO stage, GDS, views and sign-off; the
 top's outline with the notch exactly the middle third of the north edge;
@@ -66,17 +69,21 @@ BIST on the routed netlists with a stuck-bit case; IR maps at 1.25 times the
 peak; the own checks, each seen to fail on a bad input; CI.
 
 Open (each miss of sign-off or of an own check stands in `signoff/pending`):
-- The 14-cycle limit from spawn to dispatch is missed in two cases, which
-  the testbench measures without checking. Spawns in consecutive cycles
-  into the idle lanes of one arm, while the other arm's lanes read ahead,
-  wait for that arm's frame bus, which carries one frame every two cycles
-  (bursts of four within 19 cycles, of two within 15). A spawn
-  while no idle enabled lane holds a reservation and none can be granted
-  (reservations granted plus occupied spawn-out slots is 64) waits until a
-  task ends without a spawn or the network takes a spawn: 209 cycles with
-  seven busy lanes holding 56 reservations and 8 spawns waiting, 9 after
-  the busy tasks were let end (bench-5). With all 64 spawn-out slots
-  occupied every task waits by design.
+- The 14-cycle limit from spawn to dispatch is missed in two cases. Spawns
+  in consecutive cycles into the idle lanes of one arm wait for that arm's
+  frame bus, which carries one frame every two cycles: bursts of four
+  within 19 cycles and of two within 15 while the other arm's lanes read
+  ahead (measured, not checked), and pairs in 14 and 15 where the other
+  arm's only idle lane holds just a reservation bound to its spawn
+  (checked). A spawn while no idle enabled lane holds a free reservation
+  (one not bound to a spawn) and none can be granted, since reservations
+  granted is at `RESERVE_SIZE` or reservations granted plus occupied
+  spawn-out slots is 64, waits until a reservation comes back or the
+  network takes a spawn: 211 cycles at the 64 limit with seven busy lanes
+  holding 56 reservations and 8 spawns waiting, 11 after the busy tasks
+  were let end (measured, not checked); the case at the `RESERVE_SIZE`
+  limit is not measured (bench-6). With all 64 spawn-out slots occupied
+  every task waits by design.
 - The top's sign-off on run x is SIGNOFF FAIL and open on seven checks,
   with 21 passed (top-route-11, top-signoff-8). The failed check is macros,
   whose open row in `signoff/pending` named the tree-stage abstract that run
@@ -123,7 +130,7 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   run w, and the two sign-offs and the own checks ran after it one by one.
 - Mutants: one control-logic survivor is argued equivalent without a proof
   and one (the BIST in-flight flag's last compare) is not caught, since the
-  specification's BIST length range contains it (mutants-2, bench-5).
+  specification's BIST length range contains it (mutants-2, bench-6).
 - IR figures rest on estimated macro power.
 
 ## Building and testing
