@@ -24,18 +24,18 @@ csu_top,bench_idle_latency_cycles,14
 csu_top,bench_one_arm_burst_cycles,19
 csu_top,bench_one_arm_pair_cycles,15
 csu_top,bench_stalled_network_cycles,14
-csu_top,bench_starved_lane_cycles,209
+csu_top,bench_starved_lane_cycles,211
 csu_top,bench_workload_end_ns,6886
-csu_top,cell_area_um2,5054.4
+csu_top,cell_area_um2,5032.53
 csu_top,core_area_um2,96443.6
 csu_top,die_area_um2,99164.5
 csu_top,excepted_endpoints,528
 csu_top,exceptions,12
-csu_top,hold_slack_ns,-0.033869
+csu_top,hold_slack_ns,0.000322
 csu_top,max_delays_ns,1.111
 csu_top,period_ns,1.111
-csu_top,power_mw,138.835
-csu_top,setup_slack_ns,0.012422
-csu_top,synth_cells,26811
-csu_top,timed_endpoints,71708
-csu_top,wire_length_um,739439
+csu_top,power_mw,138.491
+csu_top,setup_slack_ns,0.003938
+csu_top,synth_cells,27050
+csu_top,timed_endpoints,71964
+csu_top,wire_length_um,744317
