@@ -215,8 +215,8 @@ cycles. Bursts of four spawns into one arm's idle lanes while the other arm's
 lanes read ahead were offered within 19 cycles, and bursts of two within 15
 (bench-6). Where the other arm's only idle lane has just ended its last task
 with a spawn and none can be granted, its reservation is bound to that spawn,
-and two spawns in consecutive cycles went to the first arm in 14 and 15
-cycles, a single spawn in 14 (bench-6). The second case is an idle lane that
+and two spawns in consecutive cycles went to the arm whose idle lanes hold
+free reservations, in 14 and 15 cycles, a single spawn in 14 (bench-6). The second case is an idle lane that
 holds no free reservation and can get none: every idle enabled lane holds
 none, and reservations granted is at ``RESERVE_SIZE`` or reservations granted
 plus occupied spawn-out slots is 64 (see `Spawn reservations`_), with the
