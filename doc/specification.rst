@@ -1373,6 +1373,11 @@ lane_control     Lane enables under traffic, and the receive enable cleared in
                  traffic with flits in the drain window.
 reset_core       ``core_rst_n`` alone at 8 cycles in mid-traffic and in each
                  cycle of a ring access, and an access in the first cycle after.
+                 Then cores whose registers take the shared reset at a clock
+                 edge each end a held task at the first edge that samples
+                 ``core_rst_n`` low, where the lanes still take the ends; after
+                 the reset ``OCCUPANCY`` must give no frame in use, and the
+                 block fills with no credit above the admission limit.
 reset_ring       ``ring_rst_n`` alone at 4 cycles in each cycle of a ring access,
                  and a word in the first cycle after.
 reset_both       Both resets together at their minimum lengths from a random

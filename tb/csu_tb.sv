@@ -1999,6 +1999,53 @@ module csu_tb;
     u_scoreboard.hash_end(index, value[5:0]);
   endtask
 
+  // cores whose registers take core_rst_n at a clock edge present task ends until the first edge that samples it
+  // low, and the lanes take them there, since the block's logic takes its reset values four edges later. Each core
+  // ends one held task at that edge, so eight frames are released in the last cycles before the reset. After it
+  // every frame is free and the admission limit is whole: OCCUPANCY gives no frame in use, and the block then fills
+  // with no credit above the admission limit
+  task automatic reset_at_task_ends();
+    bit [31:0] value;
+    longint start;
+    longint fall;
+    int taken;
+    bit ready;
+    traffic_full();
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b1;
+    start = u_scoreboard.cycle;
+    ready = 1'b0;
+    while (!ready && u_scoreboard.cycle < start + 4000) begin
+      @(negedge core_clk);
+      ready = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        if (u_cores.held[k] == 0 || u_cores.ending[k]) ready = 1'b0;
+      end
+    end
+    if (!ready) fail("core reset at task ends: the cores do not each hold a task");
+    u_cores.reset_late = 1'b1;
+    @(posedge core_clk);
+    for (int k = 0; k < 8; k++) u_cores.end_now[k] = 1;
+    core_reset(8);
+    fall = u_scoreboard.reset_fall;
+    taken = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (u_scoreboard.last_end_cycle[k] == fall) taken++;
+    end
+    if (taken != 8) fail($sformatf("core reset at task ends: %0d of 8 task ends were taken at its first edge", taken));
+    wait_core_ready();
+    u_cores.reset_late = 1'b0;
+    reg_read(OCCUPANCY, value);
+    if (value[9:0] != 0)
+      fail($sformatf("OCCUPANCY gives %0d frames in use after a core reset that took %0d task ends at its first edge", value[9:0], taken));
+    links_up();
+    traffic_full();
+    for (int k = 0; k < 8; k++) u_cores.hold[k] = 1'b1;
+    wait_full("core reset at task ends");
+    reg_read(OCCUPANCY, value);
+    $display("core reset with %0d task ends at its first edge; the block then filled to %0d tasks, %0d frames in use",
+             taken, u_scoreboard.inflight, value[9:0]);
+  endtask
+
   task automatic test_reset_core();
     bit [31:0] value;
     int status;
@@ -2056,6 +2103,7 @@ module csu_tb;
       quiet_check("reset_core drain window");
       traffic_mixed();
     end
+    reset_at_task_ends();
     check_registers(1'b1);
     quiet_check("reset_core");
   endtask

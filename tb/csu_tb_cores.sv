@@ -30,6 +30,12 @@ module csu_tb_cores (
   bit end_together = 1'b0;
   longint together_edge = -1;
 
+  // with reset_late the cores' registers take core_rst_n at a clock edge, as the block's do: their outputs hold
+  // until the first edge that samples it low and stay reset until the first edge that samples it high; without it
+  // the cores drop their tasks and outputs as soon as core_rst_n falls
+  bit reset_late = 1'b0;
+  bit reset_sampled = 1'b1;
+
   // spawn targets that step through the 64 hash entries
   bit home_sweep = 1'b0;
   int sweep_entry [8];
@@ -125,7 +131,10 @@ module csu_tb_cores (
     end
   endfunction
 
-  always @(posedge core_clk) edges <= edges + 1;
+  always @(posedge core_clk) begin
+    edges <= edges + 1;
+    reset_sampled <= core_rst_n;
+  end
 
   always @(negedge core_clk) begin
     longint e;
@@ -137,7 +146,7 @@ module csu_tb_cores (
     if (!started && first_fall >= 0 && e >= first_fall + 6) started = 1'b1;
 
     // the cores share core_rst_n, so they drop their tasks with the block
-    if (!started || !core_rst_n) begin
+    if (!started || (reset_late ? !reset_sampled : !core_rst_n)) begin
       drop_all();
       for (int k = 0; k < 8; k++) dsp_ready[k] = 1'b1;
     end else begin
