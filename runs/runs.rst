@@ -122,6 +122,7 @@ top-route-12 y  top            detailed route --        --         --        -- 
 top-route-12 y  top            ECO, finish    +3.94     0          -5.14     --        449        167 swaps, 4.8% SLVT
 top-signoff-9   top            sign-off       +3.9      0          +0.32     --        444        SIGNOFF FAIL (stale slack row)
 top-route-12 y2 top            detailed route --        --         --        --        48         second pass on a copy, 40 min
+bench-7         top with lanes RTL bench      --        --         --        --        --         99.8% lines, 18 of 20 control
 =============== ============== ============== ========= ========== ========= ========= ========== =====================
 
 Records: lane-synth-1, lane-place-1, top-place-1, bench-1, mutants-1 and
@@ -136,7 +137,7 @@ run k), top-route-6 (runs m, n and jb, the port register balance, the grid study
 mutants-5 (one record, with the CI timing), lane-route-2 (lanes a to c and
 lane-signoff-6 to lane-signoff-8), top-route-7 (runs p and q on the new
 outline), bist-netlist-1, ir-maps-1, top-route-8 (run r and its trials, run
-s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v), bench-4 (with its coverage and mutants), top-route-10 (run w and its trials, with lane-signoff-9, top-signoff-6, top-signoff-7 and ir-maps-2), bench-5 (with its coverage and mutants), top-route-11 (run x, with lane-signoff-10 and top-signoff-8), bench-6 (with its coverage and mutants), top-route-12 (run y and its second pass on a copy, y2, with lane-signoff-11 and top-signoff-9). Wall times in the last column are of the stage named, at the
+s), top-route-9 (trials e1 and e1d, the placement trials, runs t, u and v), bench-4 (with its coverage and mutants), top-route-10 (run w and its trials, with lane-signoff-9, top-signoff-6, top-signoff-7 and ir-maps-2), bench-5 (with its coverage and mutants), top-route-11 (run x, with lane-signoff-10 and top-signoff-8), bench-6 (with its coverage and mutants), top-route-12 (run y and its second pass on a copy, y2, with lane-signoff-11 and top-signoff-9), bench-7 (with its coverage and mutants). Wall times in the last column are of the stage named, at the
 thread counts of the records. Run d's global route
 figures are before its lost repair; run f's detailed route skipped the repair
 on global-route parasitics. The top-cts-1 figures are

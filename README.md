@@ -17,7 +17,11 @@ violations in two patches of the frame allocator's logic. Its sign-off is
 SIGNOFF FAIL (top-signoff-9) on a stale open row of the slack check alone:
 setup and hold are met in every mode and corner, and a slack-only run with
 that row removed passes. Open are routing, DRC and LVS in those patches,
-static IR, slew, clock slew and port skew.
+static IR, slew, clock slew and port skew. Both sign-offs ran on the
+testbench of commit 572663d. The testbench has since gained a core reset
+whose first edge takes task ends (bench-7), on which the bench, coverage
+and mutants checks have run at the top and the bench check at the lane;
+the netlist simulations and the other checks have not run on it.
 
 ![Run y at global route, routing usage by gcell: green 70 to 90%, yellow 90 to 100%, red over (top-route-12)](runs/top-grt-y.png)
 
@@ -29,14 +33,14 @@ says otherwise.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-6 |
-| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-6 |
-| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into the idle lanes of one arm (15 for pairs, also where the other arm's idle lane holds only a reservation bound to its spawn), and 211 while no idle lane holds a free spawn reservation and none can be granted (reservations granted at `RESERVE_SIZE`, or granted plus occupied spawn-out slots at 64; measured at 64 with seven busy lanes holding 56 and 8 spawns waiting) | bench-6 |
-| release to receive credit, block full | at most 6 cycles | 6 | bench-6 |
-| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-6 |
+| spawns accepted per 1000 cycles | at least 900 | 1000 | bench-7 |
+| tasks dispatched per 1000 cycles | at least 900 | 999 | bench-7 |
+| spawn to dispatch, with a free frame and an idle lane | at most 14 cycles | 14, except in two listed misses: 19 for bursts into the idle lanes of one arm (15 for pairs, also where the other arm's idle lane holds only a reservation bound to its spawn), and 211 while no idle lane holds a free spawn reservation and none can be granted (reservations granted at `RESERVE_SIZE`, or granted plus occupied spawn-out slots at 64; measured at 64 with seven busy lanes holding 56 and 8 spawns waiting) | bench-7 |
+| release to receive credit, block full | at most 6 cycles | 6 | bench-7 |
+| March C+ BIST on all 13 macros, RTL | passes | passes in 28,776 cycles | bench-7 |
 | BIST on the routed netlists | passes, and reports a stuck bit | passes on run y's top with the lane in 28,776 cycles from 3 starts; a stuck bit in one spawn-in macro is reported for that macro alone | top-route-12 (run y) |
-| line and branch coverage | 90% each | 99.8% and 99.7% | bench-6 |
-| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-6 |
+| line and branch coverage | 90% each | 99.8% and 99.7% | bench-7 |
+| mutants caught, all modules and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (one argued equivalent, one open) | bench-7 |
 | lane cells | at most 50,000 | 20,154 routed | lane-route-2 (lane c), rebuilt in top-route-10 |
 | top cells of its own | at most 30,000 | 27,079 synthesized | top-route-12 (run y) |
 | lane outline | at most 6,450 um2, 58% (57 to 59%) | 6,400.2 um2, 58.5% routed | lane-route-2 |
@@ -61,7 +65,7 @@ lone-task flag and the lane choice's count of its own send, commit b8a1bac,
 bench-4; the lane choice's reservation rank, commit fa74110, bench-5; the
 lane choice's count of reservations not bound to a spawn, commit fa70795,
 bench-6; each with a test that fails on the RTL before it); the testbench
-with coverage and mutants over their bars; constraints for the four modes at both levels; the lane at 58% of its
+with coverage and mutants over their bars (bench-7); constraints for the four modes at both levels; the lane at 58% of its
 outline through routing, its hold ECO stage, GDS, views and sign-off; the
 top's outline with the notch exactly the middle third of the north edge;
 the top's setup and hold at sign-off in every mode and corner (run y);
@@ -83,7 +87,7 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   network takes a spawn: 211 cycles at the 64 limit with seven busy lanes
   holding 56 reservations and 8 spawns waiting, 11 after the busy tasks
   were let end (measured, not checked); the case at the `RESERVE_SIZE`
-  limit is not measured (bench-6). With all 64 spawn-out slots occupied
+  limit is not measured (bench-7). With all 64 spawn-out slots occupied
   every task waits by design.
 - The top's sign-off on run y is SIGNOFF FAIL and open on six checks, with
   22 passed (top-route-12, top-signoff-9). The failed check is slack, whose
@@ -127,7 +131,7 @@ Open (each miss of sign-off or of an own check stands in `signoff/pending`):
   two sign-offs and the own checks ran after it one by one.
 - Mutants: one control-logic survivor is argued equivalent without a proof
   and one (the BIST in-flight flag's last compare) is not caught, since the
-  specification's BIST length range contains it (mutants-2, bench-6).
+  specification's BIST length range contains it (mutants-2, bench-7).
 - IR figures rest on estimated macro power.
 
 ## Building and testing
